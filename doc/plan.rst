@@ -1,0 +1,563 @@
+Fennimore-CTE design plan
+=========================
+
+Fennimore-CTE is the corner-turn engine between the range FFT and the Doppler FFT of a
+four-channel in-cabin radar, built in IHP SG13G2 with a 100 MHz core clock. Each receive
+channel has a lane, one hardened partition (``cte_lane``) placed four times. A lane writes
+range rows into four skewed SRAM banks, reads them back as chirp columns, and takes the
+magnitude of the Doppler bins that come back. The top (``cte_top``) fans rows out to the
+lanes, forwards columns east, sums the four lanes' magnitudes per cell, keeps a noise floor
+per range bin and streams the result north to the detector. What is seen at the ports and
+registers is given in the interface specification. This document gives the structure, the
+floorplan, the clocking, the power grid and the budgets, with the arithmetic behind them.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - top module and sign-off level
+     - ``cte_top``
+   * - lane module and sign-off level
+     - ``cte_lane``, instances ``u_lane0`` to ``u_lane3``
+   * - core clock and reset
+     - ``clk`` (10 ns), ``rst_n``
+   * - APB clock and reset
+     - ``pclk`` (20 ns, asynchronous to ``clk``), ``presetn``
+   * - modes
+     - ``func``, and ``shift`` (both clocks at 40 ns, ``scan_en`` = 1, ``test_mode`` = 1)
+   * - sizing parameter
+     - ``CORDIC_ITERATIONS`` of ``cte_lane``, 8 to 14, 12 until the first synthesis, set by
+       the macro ``CTE_CORDIC_ITERATIONS``
+   * - SRAM
+     - ``RM_IHPSG13_2P_1024x32_c2_bm_bist``, four a lane, sixteen in all
+
+Structure
+---------
+
+Each lane carries its own sequencer, after the logically and physically localized model
+of control (Controller and Datapath Trade-offs in Hierarchical RT-Level Synthesis,
+Section 4, Figure 5(b)). The control signals of a lane's datapath then stay inside the lane,
+and the top's only control is a start, a stop and the collection of done.
+
+.. list-table:: Lane units
+   :header-rows: 1
+   :widths: 20 80
+
+   * - unit
+     - content
+   * - lane control
+     - takes ``ctl_frames`` at ``ctl_start``, counts cubes, owns the two half-buffer flags,
+       ends a run at a cube boundary after ``ctl_stop``, raises ``ctl_done`` when the last
+       column of the last cube has been handed to the top
+   * - write path
+     - input registers at the pins, write sequencer (beat counter and bank address), write
+       rotation, SRAM port A
+   * - banks
+     - four ``cte_sram_bank`` wrappers, port A writes and port B reads, ``A_DLY`` and
+       ``B_DLY`` tied to 1 and BIST inputs tied off inside the wrapper
+   * - read path
+     - read sequencer, SRAM port B, DOUT capture registers, read rotation, output FIFO with
+       credit-based prefetch
+   * - magnitude
+     - input registers for the bin beat, four CORDIC vectoring pipelines (one iteration a
+       stage, gain left in), output registers for ``mag_valid`` and ``mag_data``
+
+.. list-table:: Top units
+   :header-rows: 1
+   :widths: 20 80
+
+   * - unit
+     - content
+   * - row fan-out
+     - buffered wires from the west pins to each lane, ``rfft_ready`` as the AND of the four
+       ``in_ready``, ``in_valid`` of every lane as ``rfft_valid & rfft_ready``
+   * - column stage
+     - a two-entry skid buffer, the only top stage between a lane and the east edge, taking
+       a beat when all four ``out_valid`` are 1 and giving every lane a registered
+       ``out_ready``
+   * - bin stage
+     - one register stage at the east pins, with the counter of column beats sent less bin
+       beats passed that drops bins with no column outstanding
+   * - magnitude adder
+     - first level (lanes 0 and 1, lanes 2 and 3) registered in each strip, second level
+       registered in the north strip, with an assertion that the four ``mag_valid`` are equal
+   * - noise floor and detector
+     - 64 noise-floor registers of 28 bits in flops, the beat index counted from
+       ``u_lane0``'s ``mag_valid`` at the adder input, detector output registers
+   * - APB and run control
+     - register file on ``pclk``, four-phase request and acknowledge levels for start, stop,
+       done and noise-floor reads, the done condition
+   * - resets
+     - one ``cte_reset_sync`` per domain, bypassed by ``test_mode``, with the synchronized
+       core reset driving every lane's ``rst_n``
+
+Sizes
+-----
+
+The cell estimate is about 15,000 cells per lane and 15,000 of the top's own, 75,000 in
+all with 16 SRAMs. The CORDIC moves the lane's size most, about four pipelines of N stages
+with two 23-bit adders each. N is 12 until the first synthesis, and may then be set
+anywhere from 8 to 14 with the throughput unchanged.
+
+For the floorplan we start from 0.375 mm2 of standard-cell area per lane after scan
+replacement, which is 25 um2 a cell at 15,000 cells. Both outlines are set again from the
+first synthesized area and fixed at RTL freeze.
+
+SRAM
+----
+
+The figures below were read from the kit's LEF and its slow and fast Liberty views of
+``RM_IHPSG13_2P_1024x32_c2_bm_bist``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - slow (1.08 V, 125 C)
+     - fast (1.32 V, -55 C)
+   * - size
+     - 685.49 x 385.37 um (0.264 mm2)
+     -
+   * - signal pins
+     - 380, all on Metal2 along the bottom edge
+     -
+   * - supply pins
+     - ``VDD!``, ``VDDARRAY!``, ``VSS!`` as upright Metal4 stripes
+     -
+   * - DOUT after the clock (rise, fall)
+     - 7.41 to 7.71 ns, 7.30 to 7.58 ns
+     - 2.72 to 2.84 ns, 2.68 to 2.79 ns
+   * - address hold
+     - 0.85 to 1.38 ns
+     - 0.34 to 0.64 ns
+   * - data and byte-mask hold
+     - up to 1.20 ns
+     - up to 0.46 ns
+   * - enable hold (MEN, WEN, REN)
+     - up to 0.94 ns
+     - up to 0.49 ns
+   * - address setup
+     - at most -0.07 ns
+     - at most 0.12 ns
+   * - minimum clock pulse
+     - 0.40 ns
+     - 0.12 ns
+
+The address hold runs from 0.85 ns at a sharp clock to 1.38 ns at a 0.6 ns clock slew. Of
+the ``VDD!`` stripes, 8 run the full height and 32 stop 47.0 um above the pin edge, and the
+32 ``VDDARRAY!`` stripes start 53.41 um above it, so the SRAM's grid must reach both
+regions. The macro obstructs Metal1 to Metal4 over its whole area, and Metal5 and above are
+free over it.
+
+In a lane the wrapper drives port A's address, data, MEN and WEN (44 pins) and port B's
+address, MEN and REN (12 pins). The other inputs are constants, so 56 pins an SRAM and 224
+a lane switch and need hold.
+
+Lane floorplan
+--------------
+
+The four SRAMs of a lane form a 2 by 2 array at the core's outer corners. The upper pair
+is placed at R0 and the lower pair at MX, so every SRAM's pin edge faces a horizontal band
+across the middle. A vertical corridor between the two columns joins the band to the north
+edge. Standard cells fill the band and the corridor, a cross-shaped region, and every lane
+pin sits on the north edge over the corridor. The DOUT capture registers and the write
+registers sit in the band at the SRAM pins.
+
+Starting utilization is the standard-cell area of the netlist after scan replacement,
+over the placeable area. The placeable area is the core less the SRAMs and the parts of
+their 10 um halos that lie inside it. Because the SRAMs sit at the core's edges, only their
+inner two sides carry a halo inside the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - quantity
+     - derivation
+   * - core width
+     - 2 x (685.49 + 10) + 290 (corridor) = 1680.98 um
+   * - core height
+     - 2 x (385.37 + 10) + 285 (band) = 1075.74 um
+   * - core area
+     - 1680.98 x 1075.74 = 1.808 mm2
+   * - SRAMs with inner halos
+     - 4 x 695.49 x 395.37 = 1.100 mm2
+   * - placeable area
+     - 1.808 - 1.100 = 0.708 mm2
+   * - starting utilization
+     - 0.375 / 0.708 = 52.9%, against 53%
+   * - aspect ratio
+     - 1680.98 / 1075.74 = 1.56, against at most 2
+
+The band and corridor widths are the two free variables. The corridor is set by the pins
+below, and the band then follows from the 53% target with the halo rule above. The lane's
+die and core coincide, so the top's channels are measured between lane cores.
+
+The north edge over the corridor carries about 540 pins on Metal2 and Metal4: rows in
+(130) on its west part, columns out (130) and bins in (161) on its east part, and
+magnitudes (85), control (20), clock, reset and scan (11) in the middle. At one pin per two
+tracks of 0.48 um on each of the two layers they need about 258 um of the 290 um corridor.
+The south lanes, placed at MX by the top, show the same edge to the south strip.
+
+Top floorplan
+-------------
+
+The lanes stand in a 2 by 2 array with plain 50 um channels between them. ``u_lane0`` is
+north-west and ``u_lane1`` north-east at R0, ``u_lane2`` south-west and ``u_lane3``
+south-east at MX, so each lane's pin edge faces a strip of top logic. The north strip holds
+the second adder level, the noise floor, the detector stream, the APB logic and the north
+lanes' share of the column and bin stages. The south strip holds the south lanes' share of
+those stages, the first adder level of the south pair and the reset synchronizers. Row
+buses for the east lanes and column and bin buses for the west lanes run along the strips.
+Top signals never cross a lane.
+
+The strips are sized by their worst bus cut, not by their logic. East of the east lane's
+pins each strip carries two lanes' columns and bins, 2 x (128 + 2 + 160 + 1) = 582 nets,
+and only Metal3 and Metal5 run horizontally. The top grid's via stacks from Metal1 to
+TopMetal1 take about a quarter of the tracks where they stand, and we plan for 70% use of
+the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - quantity
+     - derivation
+   * - tracks needed per layer
+     - 582 / (0.70 x 0.75 x 2) = 554, which is 266 um at 0.48 um
+   * - strip width chosen
+     - 260 um, 2 x 541 = 1,082 tracks, 812 after the via stacks, 72% use
+   * - reserve in the real pitch
+     - the horizontal layers' pitch is 0.42 um, giving 928 usable tracks and 63% use
+   * - die width
+     - 65 + 1681 + 50 + 1681 + 65 = 3542 um
+   * - die height
+     - 260 + 1076 + 50 + 1076 + 260 = 2722 um
+   * - aspect ratio
+     - 3542 / 2722 = 1.30
+   * - die area
+     - 9.64 mm2
+
+We size with 0.48 um, the pitch of the upright layers, so the real 0.42 um pitch of Metal3
+and Metal5 is kept as reserve. The west and east margins of 65 um bring the die to 1.3:1
+and give room for the pins and the bus turns. The top's own logic of about 0.375 mm2 fills
+about a fifth of the two strips (2 x 3542 x 260 um = 1.84 mm2).
+
+The vertical channel carries the clock trunk, both resets after their synchronizers,
+``pclk``, the south pair's partial sums (89 nets), the south lanes' control (22) and the
+north lanes' scan chains (8), about 125 nets and at most 150. It has no cell rows, so no
+via stacks stand in it, and Metal2 and Metal4 give 2 x 104 = 208 tracks, 60% to 72% used.
+If global route shows overflow there, the south lanes' control moves to the west margin.
+The horizontal channel between the lane rows carries no signal.
+
+Top pins are placed by edge and by strip. The row pins of the north lanes sit on the north
+strip's stretch of the west edge and those of the south lanes on the south strip's, on
+Metal3 and Metal5. Each strip's column and bin pins sit on its own stretch of the east edge,
+about 580 pins on Metal3 and Metal5 in 260 um, which is one pin per 0.9 um on each layer.
+Detector and APB pins are on the north edge and clocks, resets, test and scan pins on the
+south edge, on Metal2 and Metal4.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the registers, at the slow corner, with
+0.3 ns setup uncertainty on ``clk``, 0.6 ns on ``pclk`` and 5% OCV. The lane's budgets are
+set by the lane farthest from each edge, and one constraint set serves all four instances.
+The farthest paths are the row buses from the west pins to an east lane's pins and the
+column buses from a west lane's pins to the east edge, both about 2.6 mm (65 + 1681 + 50 +
+840 um).
+
+.. list-table:: First lane budget set (ns, delay outside the lane)
+   :header-rows: 1
+   :widths: 22 10 10 42 16
+
+   * - lane port
+     - dir
+     - outside
+     - made of
+     - left in the lane
+   * - ``in_valid``, ``in_data``
+     - in
+     - 6.5
+     - 3.5 range FFT + 3.0 top fan-out to the far lane
+     - 3.2
+   * - ``in_ready``
+     - out
+     - 6.5
+     - 3.0 top AND and wire to the west pin + 3.5 range FFT
+     - 3.2
+   * - ``out_valid``, ``out_data``
+     - out
+     - 4.0
+     - wire of up to 2.6 mm to the column stage and its setup
+     - 5.7
+   * - ``out_ready``
+     - in
+     - 4.0
+     - column stage register and wire
+     - 5.7
+   * - ``bin_valid``, ``bin_data``
+     - in
+     - 4.0
+     - bin stage register and wire of up to 2.6 mm
+     - 5.7
+   * - ``mag_valid``, ``mag_data``
+     - out
+     - 4.0
+     - wire to the strip's first adder level and its setup
+     - 5.7
+   * - ``ctl_*``
+     - both
+     - 5.0
+     - north strip, through the channel for the south lanes
+     - 4.7
+   * - ``rst_n``
+     - in
+     - 5.0
+     - reset tree from the core synchronizer (recovery)
+     - 4.7
+   * - ``scan_in``, ``scan_out`` (``shift``, 40 ns)
+     - both
+     - 10.0
+     - scan routing from the south pins
+     - 29.7
+
+The lane's share is the period less the outside delay and the uncertainty, and covers the
+register's clock-to-output or setup, the wire to the pin and the derate. ``in_valid`` is
+formed next to each lane from ``rfft_valid`` and a local copy of the AND of the four
+``in_ready``. The path from an ``in_ready`` register to every lane's ``in_valid`` then has
+the same 3.0 ns top share as the row data (``in_ready`` at the pin by 3.5 ns, ``in_valid``
+needed by 6.5 ns).
+
+.. list-table:: Top port budgets (ns, outside the block)
+   :header-rows: 1
+   :widths: 34 10 12 44
+
+   * - top port
+     - dir
+     - outside
+     - inside
+   * - ``rfft_valid``, ``rfft_data``
+     - in
+     - 3.5
+     - 3.0 to the far lane's pins, then the lane's 3.2
+   * - ``rfft_ready``
+     - out
+     - 3.5
+     - lane's 3.2, then 3.0 for the AND and the wire
+   * - ``col_valid``, ``col_data``
+     - out
+     - 4.0
+     - 5.7 from the column stage registers to the pins
+   * - ``col_ready``
+     - in
+     - 4.0
+     - 5.7 into the column stage
+   * - ``bin_valid``, ``bin_data``
+     - in
+     - 4.0
+     - 5.7 into the bin stage registers at the pins
+   * - ``det_*``
+     - out
+     - 5.5
+     - 4.2 from the detector registers in the north strip
+   * - ``apb_*`` (``pclk``, 20 ns)
+     - both
+     - 9.0
+     - 10.4 to or from the APB registers
+
+This is the first budget set. Once both levels close against it, flat timing with
+extracted parasitics is run across both levels in all four contexts, the budgets are set
+again once from that result, and both levels close again. The run record keeps each port's
+budget and its worst flat slack per instance, before and after.
+
+Clocks
+------
+
+``clk`` enters at the south edge at the foot of the vertical channel. The top tree runs a
+trunk up the channel and branches along both strips to the four lane clock pins, which sit
+in the middle of each lane's pin edge, and to the top's own flops. The lane tree starts at
+the clock pin over the corridor and runs down the corridor to the band. The kit's fanout
+limit of 8 binds the tree too, so leaf clusters hold at most 8 sinks.
+
+The requirement limits insertion to 5.1 ns from the block pin to any flop or SRAM through
+both levels, with the 5% late derate on the clock path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - part
+     - slow corner
+   * - top tree, ``clk`` pin to a lane clock pin
+     - 2.35 ns
+   * - lane tree, lane clock pin to the latest flop
+     - 2.25 ns
+   * - sum
+     - 4.60 ns
+   * - with 5% late derate
+     - 4.60 x 1.05 = 4.83 ns
+   * - margin to 5.1 ns
+     - 0.27 ns
+
+The top's own flops are balanced to the lanes' flops, at 4.6 ns nominal, using the clock
+latency that the lane's timing views give. The insertion script reports the derated
+arrival at every flop and SRAM clock pin at the slow corner, in all four contexts.
+``pclk`` has a small tree of its own in the north strip.
+
+The SRAM clock pins are on their own branch of the lane tree, taken from near the root and
+never gated (the macro draws no clock power while MEN is low). They run at least 1.0 ns
+ahead of the flops at the slow corner.
+
+SRAM read margin
+~~~~~~~~~~~~~~~~
+
+DOUT is at most 7.71 ns after the SRAM clock at slow, or 7.71 x 1.05 = 8.10 ns with the
+derate. That leaves 10 - 8.10 - 0.3 = 1.6 ns for a short wire and the capture register's
+setup, and the SRAM clock's 1.0 ns advance adds to it (2.6 ns in all). The capture registers
+therefore sit at the SRAM pins in the band.
+
+SRAM input hold
+~~~~~~~~~~~~~~~
+
+The SRAM inputs need long hold times, and the clock's 1.0 ns advance over the launching
+flops is what covers them. It costs the address and data setup paths 1.0 ns, which they can
+spare since the SRAM's setup is under 0.12 ns at both corners. With a flop's clock-to-output of at least
+0.21 ns at slow, the hold margin before repair is 1.0 + 0.21 - 0.85 = 0.36 ns at a
+sharp clock and 1.0 + 0.21 - 1.38 = -0.17 ns at a 0.6 ns clock slew. At the clock slews we
+expect it is about 0.1 ns once the derates on the diverging clock branches are counted. At fast the advance shrinks with the buffer delays to about 0.48 ns
+(buffer delay ratio 0.044 / 0.092), the clock-to-output is 0.09 ns and the hold is 0.34 to
+0.64 ns, so the margin lies between 0.23 and -0.07 ns. Hold buffers are therefore planned
+on the address, data and enable nets of all 224 switching inputs a lane, with room left
+for them at the band's edges, and the hold margin at both corners is reported before
+repair.
+
+Clock gating
+~~~~~~~~~~~~
+
+Idle standard-cell power, with no frame in flight and both clocks running, must stay under
+15% of the sustained figure. Most flops are data flops, so clock gates (``cte_clock_gate``,
+``sg13g2_slgcp_1`` with ``scan_en`` on the test enable) are placed high in the tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - level
+     - gate
+     - open while
+   * - lane
+     - write path
+     - a row beat is taken or waits in the input register
+   * - lane
+     - read path
+     - the read sequencer or read pipeline is active
+   * - lane
+     - CORDIC
+     - any valid is in the CORDIC pipeline or arriving
+   * - top
+     - column stage, bin stage
+     - their enables
+   * - top
+     - detector registers
+     - a beat is loaded
+   * - top
+     - each noise-floor register
+     - its update enable
+
+The lane gates sit one level below the lane root. Sequencer state, valid bits,
+synchronizers and the APB logic stay on the free clock. A gate adds its delay to the
+gated branch, which the tree builder balances under the 2.25 ns lane budget, and it adds
+hold exposure at the boundary that the port-register skew check covers. Idle and full-load
+power come from the testbench's idle and sustained runs.
+
+Resets
+------
+
+Each domain has one ``cte_reset_sync`` in the south strip, next to the pins. The
+synchronized core reset is buffered as a tree to every lane's ``rst_n`` and the top's core
+flops, so all lanes leave reset in the same cycle, and it is timed for recovery and removal
+(5.0 ns outside each lane). In the ``shift`` mode ``test_mode`` bypasses both synchronizers.
+The behaviour and the minimum lengths of both resets are in the interface specification.
+
+Power grid and IR drop
+----------------------
+
+The static IR drop is limited to 3% per rail. Because the levels' drops add, the limit is
+split as 1.5% in the lane and 1.5% at the top, 18 mV each at the 1.2 V typical supply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - level
+     - grid
+   * - lane
+     - Metal1 rails on every row (0.44 um). TopMetal1 upright straps in VDD and VSS pairs,
+       2.2 um wide at 75.6 um pitch, which are also the lane's supply pins. Via stacks from
+       Metal1 to TopMetal1 only over the band and corridor. Over each SRAM, Metal5
+       horizontal straps crossing its Metal4 stripes, one pair within 47 um of the pin edge
+       for the short ``VDD!`` stripes and pairs about 50 um apart over the array for
+       ``VDDARRAY!`` and ``VSS!``, joined to TopMetal1. ``VDD!`` and ``VDDARRAY!`` both go
+       to VDD.
+   * - top
+     - Metal1 rails in the strips and margins, TopMetal1 upright straps there (2.2 um at
+       75.6 um), and TopMetal2 horizontal straps (2.2 um at 75.6 um) across the whole die,
+       which join the lanes' TopMetal1 straps where they cross and are the top's supply
+       pins.
+
+A hand estimate puts both levels far inside their share. At the sustained load each SRAM
+draws 10.7 mW (59 pJ a write and 48 pJ a read at typical), 43 mW a lane, and we assume
+about 20 mW of standard cells a lane. A Metal1 rail segment between two TopMetal1 straps
+then carries about 7 uA, and even an 84 ohm via stack with one cut a level drops 0.6 mV. The
+straps themselves drop well under 1 mV. These figures rest on estimated power, and the
+sign-off IR check on the routed layouts decides.
+
+Scan
+----
+
+Muxed scan flops are inserted by the flow, 21 chains in all. Each lane has four chains,
+connected to the top's ``scan_in`` and ``scan_out`` bits ``4*i+3`` to ``4*i`` for lane
+``i``. The top has four chains on ``clk`` (bits 19 to 16) and one on ``pclk`` (bit 20). No
+chain crosses clock domains or ends on a synchronizer's first stage. The chains of a level
+are balanced in length. In the ``shift`` mode both clocks run at 40 ns, ``scan_en`` and
+``test_mode`` are 1, and ``test_mode`` bypasses both reset synchronizers. The project's scan
+shift simulation flushes every chain.
+
+Routing layers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signals
+     - grid
+     - supply pins
+   * - lane
+     - Metal1 to Metal5
+     - Metal5 and TopMetal1
+     - TopMetal1
+   * - top
+     - Metal1 to Metal5
+     - TopMetal1 and TopMetal2
+     - TopMetal2
+
+Metal3 and Metal5 run horizontally and Metal2 and Metal4 upright. The lanes use TopMetal1
+for their grid, so no top signal can cross a lane, and top signals stay in the strips,
+channels and margins.
+
+Sign-off
+--------
+
+Each level has its own sign-off configuration, which includes the level's locked limits.
+The lane is signed off first, and then the top, which reads the lane's LEF, GDS and
+Liberty. The project's own scripts cover flat timing across both levels, clock insertion,
+starting utilization, channel and strip widths, idle power, the scan flush and the
+four-state reset check. The testbench reports ``FIGURE cube_cycles`` (at most 512) and
+``FIGURE col_latency`` (at most 7).
