@@ -4,7 +4,7 @@
 // The write path, the read path and the magnitude unit each run on a gated clock one level
 // below the lane root, and their sequencers and valid bits stay on the free clock.
 `ifndef CTE_CORDIC_ITERATIONS
-`define CTE_CORDIC_ITERATIONS 12
+`define CTE_CORDIC_ITERATIONS 8
 `endif
 
 module cte_lane #(
