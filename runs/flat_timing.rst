@@ -1,0 +1,265 @@
+Flat timing across both levels
+==============================
+
+The top is timed together with its four lane instances, in one OpenSTA session for each
+mode and corner, the way sign-off reads a layout. Each session reads the lane netlist and
+the top netlist, links ``cte_top`` so that ``u_lane0`` to ``u_lane3`` become the lane's own
+cells, reads the top's SPEF and the lane's SPEF once for each instance (``read_spef -path``),
+and then the top's SDC for the mode with its 5% early and late derates. Clocks are
+propagated, the analysis is on-chip variation, and recovery, removal and clock gating checks
+are on. The corners are the kit's ``slow_1p08V_125C`` with the SRAM's ``slow_1p08V_125C``
+view, and ``fast_1p32V_m40C`` with the SRAM's ``fast_1p32V_m55C`` view.
+
+A context fails on negative setup or hold slack. A session fails before timing anything when
+a file cannot be read, a cell or module stays unlinked, a lane instance has no SPEF, or a
+loaded net has no parasitics or parasitics for only some of its pins.
+
+Scripts and targets
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``scripts/flat_session.tcl``
+     - the session shared by the two checks below, with its input checks
+   * - ``scripts/flat_timing.tcl``
+     - worst slack, TNS and worst paths for setup and hold, and the worst slack through
+       every lane pin bit
+   * - ``scripts/clock_insertion.tcl``
+     - late ``clk`` arrival at every flop and SRAM clock pin, and the tree at each level
+   * - ``scripts/budget_table.py``
+     - ``runs/budget_table.rst`` and ``runs/budget_table.csv``
+   * - ``scripts/placed_views.tcl``
+     - netlist and placement estimate of the parasitics of one level's database
+   * - ``scripts/timing.mk``
+     - the targets below
+
+.. code-block:: sh
+
+   make flat-timing                 # func/slow, func/fast, shift/slow, shift/fast
+   make flat-timing-func-slow       # one context
+   make budget-table
+   make clock-insertion             # all four contexts, limit INSERTION_LIMIT=5.1
+   make flat-timing TIMING_SOURCE=signoff
+
+``TIMING_SOURCE=signoff`` reads ``layout/final.v`` and ``parasitics/CORNER.spef`` under
+``build/signoff/cte_lane`` and ``build/signoff/cte_top``, and is the default once both
+netlists exist. Until then ``TIMING_SOURCE=placed`` writes a netlist and a placement
+estimate of the parasitics from ``TIMING_LANE_ODB`` and ``TIMING_TOP_ODB`` (the placed
+databases by default). The estimate has one set of wire values, so both corners read the
+same SPEF. Flat timing keeps the clocks ideal on placed databases (``TIMING_CLOCKS=ideal``),
+because an unbuilt clock net of some thousand sinks would be timed as one wire. Every input
+can be set on the command line: ``TIMING_LANE_NETLIST``, ``TIMING_TOP_NETLIST``,
+``TIMING_LANE_SPEF_slow`` and ``_fast``, ``TIMING_TOP_SPEF_slow`` and ``_fast``,
+``TIMING_SDC_func`` and ``_shift``, and ``TIMING_LANE_SPEF_u_laneN_CORNER`` for one instance.
+Reports go to ``build/timing/flat/CONTEXT`` and ``build/timing/insertion/CONTEXT``.
+
+Every figure below is an estimate from placement. No final views exist yet.
+
+Placed databases, ideal clocks
+------------------------------
+
+Inputs were ``build/cte_lane/results/3_place.odb`` (md5 ``ae036b4c877b195292bbe3d2fb0e937a``)
+and ``build/cte_top/results/3_place.odb`` (md5 ``2a174978d94aa84275e70259205f27de``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - context
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - failing
+     - hold WNS (ns)
+     - hold TNS (ns)
+     - failing
+   * - func/slow
+     - -4.362
+     - -262.446
+     - 259
+     - -0.601
+     - -78.316
+     - 410
+   * - func/fast
+     - 0.757
+     - 0.000
+     - 0
+     - -0.410
+     - -107.856
+     - 521
+   * - shift/slow
+     - 2.713
+     - 0.000
+     - 0
+     - -0.601
+     - -78.304
+     - 410
+   * - shift/fast
+     - 6.352
+     - 0.000
+     - 0
+     - -0.410
+     - -107.817
+     - 520
+
+All four contexts fail. The worst setup paths run from the CORDIC output registers of
+``u_lane1`` through ``mag_data`` into the top's first adder level (``u_adder_north.sum[86]``,
+-4.362 ns). Two long buffered wires at the top take 1.5 ns and 1.2 ns of that path. The worst hold misses are at the SRAM data inputs inside every lane (``A_DIN``,
+-0.601 ns) and at the APB outputs at the fast corner (-0.410 ns), both before any tree or hold
+repair. The worst slack through every lane port, with its budget, is in
+``runs/budget_table.rst``.
+
+Both trees, propagated clocks
+-----------------------------
+
+The top's tree was taken from ``build/cte_top/results/4_cts.odb`` (md5
+``cda3d28d7519e772b57b62b28545ba45``). The lane's flow had written no ``4_cts.odb``, so the
+lane's tree was taken from ``build/cte_lane/results/4_1_pre_repair_hold_setup.odb`` (md5
+``be950c0ca87a6c0f260056b320ddcf72``), which holds the built tree before the lane's timing
+repair. Both were copied to ``build/timing/scratch`` and given as ``TIMING_TOP_ODB`` and
+``TIMING_LANE_ODB``, with ``TIMING_CLOCKS=propagated``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - context
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - failing
+     - hold WNS (ns)
+     - hold TNS (ns)
+     - failing
+   * - func/slow
+     - -3.963
+     - -185.658
+     - 210
+     - -1.091
+     - -75.303
+     - 370
+   * - func/fast
+     - 0.211
+     - 0.000
+     - 0
+     - -0.480
+     - -140.821
+     - 1244
+   * - shift/slow
+     - 3.061
+     - 0.000
+     - 0
+     - -1.091
+     - -75.270
+     - 370
+   * - shift/fast
+     - 6.416
+     - 0.000
+     - 0
+     - -0.480
+     - -140.827
+     - 1244
+
+The adder path from ``u_lane1`` stays the worst setup path (-3.963 ns). Hold now misses
+where a lane register feeds a top register, such as ``u_lane2`` ``mag_valid`` into
+``u_adder_south.out_valid`` (-1.091 ns at slow) and ``u_lane3`` ``out_data`` into
+``u_column.col_data`` (-0.480 ns at fast), because the top's registers are clocked later
+than the lanes' (5.24 to 7.14 ns against 4.49 to 6.29 ns at slow, see below).
+
+Clock insertion
+---------------
+
+The check reports the late (5% derated) arrival of the rising ``clk`` edge from the ``clk``
+pin to every flop and SRAM clock pin, at both levels, and fails above 5.1 ns. A sink that no
+clock buffer of the top, or of its own lane, reaches hangs on an unbuilt tree, and that level
+fails with a message instead of a figure. Clock gates are passed and not counted as sinks.
+
+On the placed databases every context fails, for example::
+
+   clock_insertion: func/slow top tree not built, 15033 of 15033 clk sinks have no clock buffer in the top
+   clock_insertion: func/slow u_lane0 lane tree not built, 2666 of 2666 sinks have no clock buffer in the lane
+   clock_insertion: FAIL func/slow: top tree not built; u_lane0 tree not built; u_lane1 tree not built; u_lane2 tree not built; u_lane3 tree not built
+
+On both trees (inputs as in the section above) the slow corner fails at 7.142 ns, in func
+and in shift alike, and the fast corner passes at 4.287 ns. At the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clock pin reached (ns)
+     - SRAM clock pins (ns)
+     - latest sink (ns)
+     - latest sink within the lane (ns)
+   * - top
+     -
+     -
+     - 7.142
+     -
+   * - ``u_lane0``
+     - 4.595
+     - 5.228 to 5.232
+     - 6.291
+     - 1.696
+   * - ``u_lane1``
+     - 4.089
+     - 4.700 to 4.704
+     - 5.762
+     - 1.673
+   * - ``u_lane2``
+     - 3.862
+     - 4.486 to 4.490
+     - 5.548
+     - 1.686
+   * - ``u_lane3``
+     - 3.773
+     - 4.525 to 4.529
+     - 5.587
+     - 1.815
+
+The lane tree takes at most 1.82 ns from the lane's clock pin, within the specification's
+2.25 ns (2.36 ns derated). The top tree reaches the lane clock pins at 3.77 to 4.60 ns
+against 2.35 ns (2.47 ns derated), and clocks the top's own registers at 5.24 to 7.14 ns,
+the latest in ``u_noise_floor``. The top tree holds 426 delay buffers from latency balancing.
+Insertion is therefore 2.0 ns over the limit, all of it in the top tree.
+
+Checks on bad inputs
+--------------------
+
+Each check below was run once on a bad input and exited non-zero with the line shown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - line printed
+   * - ``make flat-timing-func-slow TIMING_LANE_SPEF_u_lane3_slow=``
+       (no SPEF for ``u_lane3``)
+     - ``flat_timing: FAIL u_lane3 has no SPEF``
+   * - ``TIMING_LANE_SPEF_u_lane3_slow=tests/cases/flat_timing_truncated_lane.spef``
+       (a lane SPEF that holds one net)
+     - ``flat_timing: FAIL 24855 loaded nets without parasitics, among them
+       u_lane3/_17793_/Y ...``
+   * - ``TIMING_LANE_NETLIST=tests/cases/flat_timing_no_lane.v`` (no ``cte_lane`` module)
+     - ``flat_timing: FAIL cte_top does not link, see the cells and modules named above``
+   * - the lane's tree database, where the buffers ``clock_trunk``, ``free_clock`` and four
+       ``sram_clock*`` drive nets of their own names
+     - ``clock_insertion: FAIL 24 nets with parasitics for only some of their pins, among
+       them u_lane0/clock_trunk/X ...``
+   * - ``make clock-insertion`` on the placed databases
+     - ``clock_insertion: FAIL func/slow: top tree not built; u_lane0 tree not built; ...``
+   * - ``FLAT_CLOCKS=ideal`` given to ``scripts/clock_insertion.tcl``
+     - ``clock_insertion: FAIL func/slow: clocks are ideal, so there is no tree to measure``
+
+The fourth case came from a real database. A SPEF names the inner nodes of a net
+``NET:1``, ``NET:2`` and so on, which the reader takes for pins of an instance of the same
+name, so those nets were left partly annotated. ``scripts/placed_views.tcl`` now renames
+such nets in its own views. An extracted SPEF names its nodes the same way and is expected
+to show the same fault, so the lane's clock buffers should get names of their own.
+
+Not done
+--------
+
+No figure here comes from final views or extracted parasitics. The flat timing, the budget
+table and the insertion check must be run again with ``TIMING_SOURCE=signoff`` once signoff
+has written both levels' final netlists and parasitics. The lane's tree was taken before its
+timing repair, and the lanes carry no hold repair in the placed databases.
