@@ -80,8 +80,10 @@ module cte_top (
 
   logic         column_empty;
   logic         bins_idle;
+  logic         north_captured;
   logic         north_valid;
   logic [87:0]  north_sum;
+  logic         south_captured;
   logic         south_valid;
   logic [87:0]  south_sum;
   logic         pair_valid;
@@ -243,10 +245,11 @@ module cte_top (
     .clk         (clk),
     .rst_n       (rst_core_n),
     .scan_en     (scan_en),
-    .in_valid    (lane_mag_valid[0]),
-    .magnitude_a (lane_mag_data[0 +: 84]),
-    .magnitude_b (lane_mag_data[84 +: 84]),
-    .out_valid   (north_valid),
+    .in_valid       (lane_mag_valid[0]),
+    .magnitude_a    (lane_mag_data[0 +: 84]),
+    .magnitude_b    (lane_mag_data[84 +: 84]),
+    .captured_valid (north_captured),
+    .out_valid      (north_valid),
     .sum         (north_sum)
   );
 
@@ -254,10 +257,11 @@ module cte_top (
     .clk         (clk),
     .rst_n       (rst_core_n),
     .scan_en     (scan_en),
-    .in_valid    (lane_mag_valid[2]),
-    .magnitude_a (lane_mag_data[168 +: 84]),
-    .magnitude_b (lane_mag_data[252 +: 84]),
-    .out_valid   (south_valid),
+    .in_valid       (lane_mag_valid[2]),
+    .magnitude_a    (lane_mag_data[168 +: 84]),
+    .magnitude_b    (lane_mag_data[252 +: 84]),
+    .captured_valid (south_captured),
+    .out_valid      (south_valid),
     .sum         (south_sum)
   );
 
@@ -280,7 +284,7 @@ module cte_top (
     .rst_n           (rst_core_n),
     .scan_en         (scan_en),
     .run_start       (ctl_start),
-    .magnitude_valid (lane_mag_valid[0]),
+    .magnitude_valid (north_captured),
     .pair_valid      (pair_valid),
     .sum_valid       (sum_valid),
     .sum             (sum),
@@ -315,7 +319,8 @@ module cte_top (
   );
 
   // Run control
-  assign top_idle = column_empty & bins_idle & ~north_valid & ~south_valid & ~sum_valid
+  assign top_idle = column_empty & bins_idle & ~north_captured & ~south_captured
+                  & ~north_valid & ~south_valid & ~sum_valid
                   & ~det_valid & floor_idle;
 
   cte_top_control u_control (
