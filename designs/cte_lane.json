@@ -37,9 +37,9 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=stalls +seed=1",
+      "+test=stalls +seed=1 +doppler_latency=1 +doppler_jitter=30",
       "+test=stalls +seed=2 +doppler_latency=0",
-      "+test=stalls +seed=3 +doppler_latency=40",
+      "+test=stalls +seed=3 +doppler_latency=1000",
       "+test=apb +seed=4",
       "+test=reset_core +seed=5",
       "+test=reset_apb +seed=6 +doppler_latency=0",

@@ -1,0 +1,86 @@
+#!/usr/bin/env bash
+# Builds the testbench on the RTL with Verilator under build/bench and runs it.
+# Usage: tb/run_bench.sh [-n ITERATIONS] [-b] ["+test=stalls +seed=3" ...]
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+iterations=12
+build_only=0
+while getopts "n:b" option; do
+  case $option in
+    n) iterations=$OPTARG ;;
+    b) build_only=1 ;;
+    *) exit 2 ;;
+  esac
+done
+shift $((OPTIND - 1))
+
+out=build/bench/n$iterations
+mkdir -p "$out"
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+# Behavioral clock gate for these runs only; sign-off brings the kit's cell models
+cat > "$out/sg13g2_slgcp_1.v" <<'EOF'
+module sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, input SCE);
+  reg enable_latch;
+  always @(CLK or GATE or SCE)
+    if (!CLK)
+      enable_latch <= GATE | SCE;
+  assign GCLK = CLK & enable_latch;
+endmodule
+EOF
+
+# RTL in the order design.json gives it
+mapfile -t rtl < <(python3 -c '
+import glob, json
+design = json.load(open("design.json"))
+seen = []
+for pattern in design["files"]:
+    for name in sorted(glob.glob(pattern)):
+        if name not in seen:
+            seen.append(name)
+print("\n".join(seen))')
+
+start=$(date +%s)
+verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -DFUNCTIONAL -DCTE_CORDIC_ITERATIONS="$iterations" --top-module cte_tb \
+  -Mdir "$out/obj" -o cte_tb \
+  "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$sram/RM_IHPSG13_2P_1024x32_c2_bm_bist.v" \
+  "$out/sg13g2_slgcp_1.v" "${rtl[@]}" tb/cte_tb.sv > "$out/build.log" 2>&1 || {
+  tail -40 "$out/build.log"
+  echo "build failed"
+  exit 1
+}
+echo "built in $(( $(date +%s) - start )) s: $out/obj/cte_tb"
+[ "$build_only" = 1 ] && exit 0
+
+if [ $# -eq 0 ]; then
+  set -- "+test=workload" "+test=idle" "+test=stalls +seed=1 +doppler_latency=1 +doppler_jitter=30" \
+    "+test=stalls +seed=2 +doppler_latency=0" "+test=stalls +seed=3 +doppler_latency=1000" "+test=apb +seed=4" \
+    "+test=reset_core +seed=5" "+test=reset_apb +seed=6 +doppler_latency=0" \
+    "+test=reset_both +seed=7 +doppler_latency=40" "+test=review +seed=8 +doppler_latency=40" \
+    "+test=review +seed=9 +doppler_latency=0"
+fi
+
+status=0
+total=0
+for plusargs in "$@"; do
+  name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
+  log="$out/$name.log"
+  begin=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  "$out/obj/cte_tb" $plusargs +period_ns=10 > "$log" 2>&1 || true
+  seconds=$(echo "$(date +%s.%N) - $begin" | bc)
+  total=$(echo "$total + $seconds" | bc)
+  verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1 || true)
+  if [ "$verdict" != "BENCH PASS" ]; then
+    status=1
+    verdict="${verdict:-no verdict}: $(grep -m1 -E "^ERROR|%Error" "$log" || true)"
+  fi
+  printf "%-45s %6.2f s  %s\n" "$name" "$seconds" "$verdict"
+  grep -h "^FIGURE" "$log" | sed 's/^/    /' || true
+done
+printf "%-45s %6.2f s\n" "total" "$total"
+exit $status
