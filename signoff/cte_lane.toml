@@ -87,9 +87,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis; the RTL ties scan_out low"
 
-# The lane's iteration count at the far end of its range, by a build of its own
-[[extra_bench]]
-top = "cte_tb"
-files = ["rtl/cte_sync.sv", "rtl/cte_reset_sync.sv", "rtl/cte_top*.sv", "tb/cte_tb.sv"]
-defines = ["CTE_CORDIC_ITERATIONS=14"]
-plusargs = ["+test=workload", "+test=stalls +seed=11 +doppler_latency=0", "+test=review +seed=12 +doppler_latency=40"]

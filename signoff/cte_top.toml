@@ -38,12 +38,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's scan flops and chains are inserted by the flow after synthesis; the RTL ties the top's scan_out bits low"
 
-# The lane's iteration count at the far end of its range, by a build of its own
-[[extra_bench]]
-top = "cte_tb"
-files = ["tb/cte_tb.sv"]
-defines = ["CTE_CORDIC_ITERATIONS=14"]
-plusargs = ["+test=workload", "+test=stalls +seed=11 +doppler_latency=0", "+test=review +seed=12 +doppler_latency=40"]
 
 [power]
 workload = "test=workload"

@@ -1,0 +1,62 @@
+# Fennimore-CTE build and check targets
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+export NUM_CORES ?= 4
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 4
+
+.PHONY: help test lock model-test bench bench-iterations function-lane function-top \
+        early-lane early-top ci-flow signoff clean
+
+help:
+	@echo "make test             checks run by CI"
+	@echo "make bench            bench runs on the RTL through signoff, both levels"
+	@echo "make lane-place       lane through detailed placement (also top-place, top-grt)"
+	@echo "make signoff          every level to GDS, then signoff and the project's own checks"
+
+# CI: the function checks of both levels and the lane flow side by side, then the
+# early constraint checks and the floorplan targets on what was placed
+test:
+	$(MAKE) --no-print-directory lock model-test
+	$(MAKE) --no-print-directory -j3 function-lane function-top ci-flow
+	$(MAKE) --no-print-directory bench-iterations early-lane early-top check-floorplan
+
+lock:
+	$(SIGNOFF) lock
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+bench:
+	$(SIGNOFF) run signoff/cte_lane.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/cte_top.toml --only lock,design,bench
+
+function-lane:
+	$(SIGNOFF) run signoff/cte_lane.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/function_cte_lane
+
+function-top:
+	$(SIGNOFF) run signoff/cte_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/function_cte_top
+
+# The bench at the far end of the iteration range, by a build of its own
+bench-iterations:
+	tb/run_bench.sh -n 14 "+test=workload" "+test=stalls +seed=11 +doppler_latency=0" "+test=review +seed=12 +doppler_latency=40"
+
+# The lane through global placement, then the top's netlist and floorplan on the lane's abstract
+ci-flow:
+	$(MAKE) --no-print-directory lane-gpl
+	$(MAKE) --no-print-directory lane-abstract LANE_ABSTRACT_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory top-place
+
+early-lane:
+	$(SIGNOFF) run signoff/cte_lane.toml --early build/cte_lane/results/3_3_place_gp.odb
+
+early-top:
+	$(SIGNOFF) run signoff/cte_top.toml --early build/cte_top/results/3_place.odb
+
+check-floorplan:
+	LANE_PLACED_ODB=build/cte_lane/results/3_3_place_gp.odb openroad -no_splash -exit scripts/check_floorplan.tcl
+
+-include flow/*/rules.mk
+-include scripts/*.mk

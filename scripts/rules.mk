@@ -1,0 +1,47 @@
+# Project checks beside sign-off: four-state reset, scan flush and idle power
+# The netlists are the final ones where they exist, else the placed ones.
+
+CHECKS_BUILD := build/checks
+CHECK_LANE_ODB ?= $(firstword $(wildcard build/cte_lane/results/6_final.odb) build/cte_lane/results/3_place.odb)
+CHECK_TOP_ODB ?= $(firstword $(wildcard build/cte_top/results/6_final.odb) build/cte_top/results/3_place.odb)
+
+.PHONY: four-state scan-flush idle-power check-bad-inputs
+
+four-state:
+	scripts/four_state.sh
+
+scan-flush:
+	scripts/scan_flush.sh lane $(CHECK_LANE_ODB)
+	scripts/scan_flush.sh top $(CHECK_TOP_ODB) $(CHECK_LANE_ODB)
+
+idle-power:
+	scripts/idle_power.sh $(CHECK_TOP_ODB) $(CHECK_LANE_ODB)
+
+# Each check once on a bad input: it must fail, and with the failure named here.
+# $(1) command, $(2) log, $(3) line the failure must print
+define expect_failure
+	@echo "bad input: $(1)"
+	@if $(1) > $(2) 2>&1; then cat $(2); echo "CHECK FAIL: passed on a bad input"; exit 1; fi
+	@grep -E "^(unknown|chain [0-9]+: (FAIL|out|want|starts))|FAIL" $(2)
+	@grep -q -E "$(3)" $(2) || { echo "CHECK FAIL: failed, but not with '$(3)'"; exit 1; }
+endef
+
+CASE_NETLISTS := $(CHECKS_BUILD)/scan_flush/cases
+
+check-bad-inputs:
+	$(call expect_failure,scripts/four_state.sh --patch tests/cases/four_state_lost_reset.patch,\
+	  $(CHECKS_BUILD)/four_state_lost_reset.log,^FOUR-STATE FAIL: 1 of 26 control outputs unknown)
+	mkdir -p $(CASE_NETLISTS)
+	ODB=$(CHECK_LANE_ODB) NETLIST=$(CASE_NETLISTS)/cte_lane.v \
+	  openroad -exit -no_init -no_splash -threads 4 scripts/write_netlist.tcl > $(CASE_NETLISTS)/write.log 2>&1
+	for case in swapped_inputs enable_low; do \
+	  sed -f tests/cases/scan_flush_$$case.sed $(CASE_NETLISTS)/cte_lane.v > $(CASE_NETLISTS)/cte_lane_$$case.v; \
+	  ! cmp -s $(CASE_NETLISTS)/cte_lane.v $(CASE_NETLISTS)/cte_lane_$$case.v || { echo "$$case changed nothing"; exit 1; }; \
+	done
+	$(call expect_failure,env NAME=swapped_inputs scripts/scan_flush.sh lane $(CASE_NETLISTS)/cte_lane_swapped_inputs.v,\
+	  $(CHECKS_BUILD)/scan_flush_swapped_inputs.log,^SCAN-FLUSH FAIL: 2 of 4 chains)
+	$(call expect_failure,env NAME=enable_low scripts/scan_flush.sh lane $(CASE_NETLISTS)/cte_lane_enable_low.v,\
+	  $(CHECKS_BUILD)/scan_flush_enable_low.log,^SCAN-FLUSH FAIL: 1 of 4 chains)
+	$(call expect_failure,env NAME=busy_as_idle scripts/idle_power.sh \
+	  --idle-saif $(CHECKS_BUILD)/idle_power/current/load.saif --load-saif $(CHECKS_BUILD)/idle_power/current/load.saif \
+	  $(CHECK_TOP_ODB) $(CHECK_LANE_ODB),$(CHECKS_BUILD)/idle_power_busy_as_idle.log,^IDLE-POWER FAIL: idle .* is 100.0%)
