@@ -895,14 +895,18 @@ First access after a reset
      - first access
    * - ``presetn``
      - An access started in the first cycle after ``presetn`` rises waits with
-       ``apb_pready`` low and completes no earlier than the sixth rising ``pclk`` edge
-       after ``presetn`` rises (two edges for the synchronizer, three cycles of
-       BUSY load, one access cycle). It returns the reset values.
+       ``apb_pready`` low and is decided exactly at the sixth rising ``pclk`` edge after
+       ``presetn`` rises (two edges for the synchronizer, three cycles of BUSY load).
+       ``apb_pready`` rises at that edge for an access without wait states, which
+       therefore completes at the seventh edge. It returns the reset values.
    * - ``rst_n`` alone
      - APB accesses complete as usual. START, STOP and NF reads get ``apb_pslverr`` while
-       CORE_RESET is seen, which lasts up to about 3 ``pclk`` cycles after the core's
-       release. ``rfft_ready`` stays 0 until a run is started, and the first row of that
-       run is row 0 of cube 0.
+       CORE_RESET is seen. ``core_in_reset`` falls at the fifth rising ``clk`` edge
+       after ``rst_n`` rises (two edges for the synchronizer, three settling cycles), so an
+       access decided at or before the second rising ``pclk`` edge after that still sees
+       CORE_RESET, and one decided at the fourth edge or later does not.
+       ``rfft_ready`` stays 0 until a run is started, and the first row of that run is
+       row 0 of cube 0.
    * - both
      - as for ``presetn``, and START waits for CORE_RESET to read 0 as for ``rst_n``
 

@@ -640,10 +640,85 @@ module cte_tb;
   int     edges_since_release = 100;
   longint rst_n_high_since = 0;
 
-  always @(negedge presetn) presetn_falls++;
-  always @(posedge presetn) edges_since_release = 0;
-  always @(posedge pclk) if (presetn && edges_since_release < 100) edges_since_release++;
-  always @(posedge rst_n) rst_n_high_since = cycle;
+  // Edge that decides the access on the bus, counted from the rise of presetn. Nothing is
+  // decided before the sixth edge, and an access set up earlier is decided exactly there.
+  bit     access_decided = 1'b0;
+  int     decided_edge = 0;
+  int     decided_falls = 0;
+  int     decided_core_reset = 2;
+  int     decided_core_edges = 0;
+  int     decided_core_level = 1;
+
+  // CORE_RESET as pclk must see it. core_in_reset rises with rst_n and falls at the fifth
+  // clk edge after rst_n rises, and the synchronizer shows a change at the second or third
+  // pclk edge after it. An expectation of 2 accepts either value.
+  int core_level = 1;
+  int core_edges_since_change = 100;
+  bit core_change_clean = 1'b0;
+  int clk_edges_since_rise = 100;
+
+  function automatic int core_reset_expected();
+    if (!core_change_clean)
+      return 2;
+    if (core_edges_since_change <= 2)
+      return 1 - core_level;
+    if (core_edges_since_change >= 4)
+      return core_level;
+    return 2;
+  endfunction
+
+  // Only a change seen from a settled APB side, after the last one was seen, is judged
+  function automatic void core_reset_change(int level);
+    core_change_clean = presetn && edges_since_release >= 8 && core_edges_since_change >= 4;
+    core_level = level;
+    core_edges_since_change = 0;
+  endfunction
+
+  always @(negedge presetn) begin
+    presetn_falls++;
+    core_change_clean = 1'b0;
+  end
+
+  always @(posedge presetn) begin
+    edges_since_release = 0;
+    access_decided = 1'b0;
+  end
+
+  always @(posedge rst_n) begin
+    rst_n_high_since = cycle;
+    clk_edges_since_rise = 0;
+  end
+
+  always @(negedge rst_n) begin
+    clk_edges_since_rise = 100;
+    if (core_level == 0)
+      core_reset_change(1);
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && clk_edges_since_rise < 100) begin
+      clk_edges_since_rise++;
+      if (clk_edges_since_rise == 5)
+        core_reset_change(0);
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (presetn && edges_since_release < 100)
+      edges_since_release++;
+    if (core_edges_since_change < 100)
+      core_edges_since_change++;
+    if (!apb_psel || !apb_penable)
+      access_decided = 1'b0;
+    if (apb_psel && presetn && !access_decided && edges_since_release >= 6) begin
+      access_decided = 1'b1;
+      decided_edge = edges_since_release;
+      decided_falls = presetn_falls;
+      decided_core_reset = core_reset_expected();
+      decided_core_edges = core_edges_since_change;
+      decided_core_level = core_level;
+    end
+  end
 
   always @(negedge pclk) begin
     #5;
@@ -651,21 +726,68 @@ module cte_tb;
       check_apb_cycle();
   end
 
+  // apb_irq may fall only at the edge that decides a write clearing DONE or IRQ_ENABLE, or
+  // a START, and with presetn
+  bit last_irq = 1'b0;
+  bit last_presetn = 1'b0;
+  bit last_setup_clears = 1'b0;
+
+  function automatic bit clears_irq(bit write, logic [11:0] address, logic [31:0] data);
+    if (!write)
+      return 1'b0;
+    case (address & 12'hFFC)
+      STATUS: return data[1];
+      IRQ_ENABLE: return !data[0];
+      CTRL: return data[0];
+      default: return 1'b0;
+    endcase
+  endfunction
+
   function automatic void check_apb_cycle();
+    bit completing;
+    completing = apb_psel && apb_penable && apb_pready === 1'b1;
     if (apb_prdata !== 32'h0 && !(apb_psel && apb_penable && !apb_pwrite && apb_pready === 1'b1))
       fail($sformatf("apb_prdata: expected 0 outside the access phase of a completing read, got %08h",
                      apb_prdata));
-    if (apb_psel && apb_penable && apb_pready === 1'b1) begin
+    if (completing) begin
       if (!presetn)
         fail("apb_pready: expected 0 while presetn is low");
-      else if (edges_since_release <= 4)
-        fail($sformatf("apb_pready: access completing at pclk edge %0d after presetn rose, expected no earlier than 6",
+      else if (edges_since_release <= 5)
+        fail($sformatf("apb_pready: access completing at pclk edge %0d after presetn rose, expected no earlier than 7",
                        edges_since_release + 1));
       if (!apb_pwrite && (apb_paddr & 12'hFFC) == STATUS && !apb_pslverr
           && apb_irq !== (apb_prdata[1] & model_irq_enable))
         fail($sformatf("apb_irq: expected DONE %0d & IRQ_ENABLE %0d, got %0d", apb_prdata[1],
                        model_irq_enable, apb_irq));
     end
+
+    // accesses without wait states raise PREADY in the cycle after their deciding edge
+    if (presetn && apb_psel && apb_penable && access_decided && decided_edge < 50
+        && no_wait_access(apb_pwrite, apb_paddr, apb_pwdata)
+        && (apb_pready === 1'b1) != (edges_since_release == decided_edge))
+      fail($sformatf("apb_pready: access to %03h decided at pclk edge %0d after presetn rose: expected PREADY %0d after edge %0d, got %b",
+                     apb_paddr, decided_edge, edges_since_release == decided_edge, edges_since_release,
+                     apb_pready));
+
+    // CORE_RESET in STATUS, and the error of START, STOP and NF reads, around rst_n
+    if (completing && presetn && access_decided && decided_falls == presetn_falls && decided_core_reset != 2) begin
+      if (!apb_pwrite && (apb_paddr & 12'hFFC) == STATUS && !apb_pslverr
+          && apb_prdata[2] !== decided_core_reset[0])
+        fail($sformatf("STATUS: read decided at pclk edge %0d after core_in_reset %s: expected CORE_RESET %0d, got %0d",
+                       decided_core_edges, decided_core_level ? "rose with rst_n" : "fell (fifth clk edge after rst_n rose)",
+                       decided_core_reset, apb_prdata[2]));
+      if (decided_core_reset == 1 && crossing_access(apb_pwrite, apb_paddr, apb_pwdata) && apb_pslverr !== 1'b1)
+        fail($sformatf("apb_pslverr: %s to %03h decided at pclk edge %0d after core_in_reset %s: expected 1 while CORE_RESET is seen",
+                       apb_pwrite ? "write" : "read", apb_paddr, decided_core_edges,
+                       decided_core_level ? "rose" : "fell"));
+    end
+
+    if (last_irq && apb_irq === 1'b0 && presetn && last_presetn && !last_setup_clears)
+      fail("apb_irq: fell at an edge that decides no write clearing DONE or IRQ_ENABLE and no START");
+    last_irq = apb_irq === 1'b1;
+    last_presetn = presetn;
+    last_setup_clears = apb_psel && !apb_penable && clears_irq(apb_pwrite, apb_paddr, apb_pwdata);
+
     if (!presetn && apb_irq !== 1'b0)
       fail("apb_irq: expected 0 while presetn is low");
   endfunction
@@ -1359,6 +1481,7 @@ module cte_tb;
 
     writes_after_start();
     done_phase_sweep();
+    writes_at_done_event();
 
     // a long run reaches FRAMES under heavy backpressure
     test_phase = "a long run reaches FRAMES under heavy backpressure";
@@ -1564,6 +1687,44 @@ module cte_tb;
     wait_run_end("run that fills the noise floor", 1'b1, 8);
   endtask
 
+  // STATUS or NF reads back to back from the release of rst_n, over every phase of both
+  // clocks; the APB checks judge CORE_RESET and the NF errors against the deciding edge
+  task automatic core_release_sweep(input int step);
+    logic [31:0] data;
+    bit error;
+    bit busy;
+    bit done;
+    bit core_reset;
+    bit floor_reads;
+    floor_reads = step >= 16;
+    test_phase = $sformatf("%s right after rst_n, step %0d", floor_reads ? "NF reads" : "STATUS", step);
+    @(posedge pclk);
+    #(0.05 + 2.5 * real'(step % 8));
+    rst_n = 1'b0;
+    #(CORE_RESET_CYCLES * clk_period);
+    rst_n = 1'b1;
+    // every other group of eight starts reading one pclk cycle later
+    if (step % 16 >= 8)
+      @(negedge pclk);
+    if (floor_reads) begin
+      error = 1'b1;
+      for (int i = 0; i < 8 && error; i++)
+        apb_read(NF_BASE + 12'(4 * (step % 64)), data, error);
+      if (error || data !== 32'h0)
+        fail($sformatf("apb_prdata: NF[%0d] right after rst_n: expected 0 without PSLVERR by the eighth read, got %08h with PSLVERR %0d",
+                       step % 64, data, error));
+      else
+        pass_check();
+    end else begin
+      for (int i = 0; i < 8; i++)
+        read_status(busy, done, core_reset);
+      if (core_reset || busy)
+        fail($sformatf("STATUS: eighth read after rst_n: expected CORE_RESET 0 BUSY 0, got %0d %0d", core_reset, busy));
+      else
+        pass_check();
+    end
+  endtask
+
   task automatic test_reset_core();
     int r;
     reset_both_initial();
@@ -1583,6 +1744,8 @@ module cte_tb;
     end
     fill_floors();
     read_all_floors();
+    for (int step = 0; step < 32; step++)
+      core_release_sweep(step);
   endtask
 
   // presetn alone in mid-run: the run goes on and ends as written
@@ -1884,6 +2047,50 @@ module cte_tb;
       write_start(1'b0);
       check_status(1'b1, 1'b0, "first transfer after START of zero cubes");
       wait_run_end("zero-cube run", 1'b1, 0);
+    end
+  endtask
+
+  // Writes decided at the edge of a done event, swept over that edge: a STATUS write of DONE
+  // loses to the event, and a FRAMES write refused while BUSY changes nothing although BUSY
+  // falls in that edge
+  task automatic writes_at_done_event();
+    logic [31:0] ignored;
+    logic [15:0] frames;
+    bit error;
+    bit completed;
+    bit busy;
+    bit done;
+    bit core_reset;
+    longint start;
+    apb_write(IRQ_ENABLE, 32'h1, 1'b0, "IRQ_ENABLE");
+    for (int step = 0; step < 16; step++) begin
+      test_phase = $sformatf("writes at the done event, step %0d", step);
+      apb_write(FRAMES, 32'd0, 1'b0, "FRAMES 0");
+      write_start(1'b0);
+      repeat (step % 4) @(posedge pclk);
+      for (int i = 0; i < 6; i++) begin
+        if (step < 8) begin
+          status_between_starts = 1'b0;
+          apb_write(STATUS, 32'h2, 1'b0, "STATUS clear of DONE around the done event");
+        end else begin
+          frames = 16'h0100 + 16'(16 * step + i);
+          apb_access(1'b1, FRAMES, 32'(frames), ignored, error, completed);
+          if (completed && !error)
+            model_frames = frames;
+          outcome[error ? "FRAMES write around the done event, refused" : "FRAMES write around the done event, taken"]++;
+          read_check(FRAMES, 32'(model_frames), "FRAMES after a write around the done event");
+        end
+      end
+      start = cycle;
+      do
+        read_status(busy, done, core_reset);
+      while (busy && cycle - start < 2000);
+      if (busy)
+        fail("STATUS: BUSY still 1 2000 cycles after a zero-cube START");
+      if (step >= 8 && !done)
+        fail("STATUS: expected DONE 1 after a zero-cube run with refused FRAMES writes");
+      finish_run("writes at the done event");
+      status_between_starts = 1'b0;
     end
   endtask
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Builds the testbench on the RTL with Verilator under build/bench and runs it.
-# Usage: tb/run_bench.sh [-n ITERATIONS] [-b] ["+test=stalls +seed=3" ...]
+# Usage: tb/run_bench.sh [-n ITERATIONS] [-b] [-r RTL_COPY] [-o OUT] ["+test=stalls +seed=3" ...]
+# -r builds a copy of rtl/ (same file names) instead, for example a mutated one under build/
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -8,16 +9,20 @@ cd "$root"
 
 iterations=12
 build_only=0
-while getopts "n:b" option; do
+rtl_dir=rtl
+out=
+while getopts "n:br:o:" option; do
   case $option in
     n) iterations=$OPTARG ;;
     b) build_only=1 ;;
+    r) rtl_dir=${OPTARG%/} ;;
+    o) out=$OPTARG ;;
     *) exit 2 ;;
   esac
 done
 shift $((OPTIND - 1))
 
-out=build/bench/n$iterations
+out=${out:-build/bench/n$iterations}
 mkdir -p "$out"
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
@@ -34,17 +39,18 @@ EOF
 
 # RTL in the order design.json gives it
 mapfile -t rtl < <(python3 -c '
-import glob, json
+import glob, json, sys
 design = json.load(open("design.json"))
 seen = []
 for pattern in design["files"]:
-    for name in sorted(glob.glob(pattern)):
+    for name in sorted(glob.glob(pattern.replace("rtl/", sys.argv[1] + "/", 1))):
         if name not in seen:
             seen.append(name)
-print("\n".join(seen))')
+print("\n".join(seen))' "$rtl_dir")
 
 start=$(date +%s)
-verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+# Uninitialised state is zero unless a run adds +verilator+rand+reset+1 (ones) or +2 (random)
+verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
   -DFUNCTIONAL -DCTE_CORDIC_ITERATIONS="$iterations" --top-module cte_tb \
   -Mdir "$out/obj" -o cte_tb \
   "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$sram/RM_IHPSG13_2P_1024x32_c2_bm_bist.v" \
