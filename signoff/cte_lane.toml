@@ -3,8 +3,8 @@ design = "designs/cte_lane.json"
 
 [files]
 synth = "build/cte_lane/results/1_synth.v"
-odb = "build/cte_lane/results/6_final.odb"
-gds = "build/cte_lane/results/6_final.gds"
+odb = "build/cte_lane/eco/6_final.odb"
+gds = "build/cte_lane/eco/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"

@@ -9,11 +9,20 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(LANE_ODB)
+
+# From the clock tree on, the port budgets and the views follow the built tree
+set stage [file tail $::env(LANE_ODB)]
+if {![string match {[123]_*} $stage]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(LANE_FLOW_DIR)/abstract.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Parasitics once the cells have places
-if {[string match 3_* [file tail $::env(LANE_ODB)]]} {
+# Parasitics: extracted once routed, estimated from placement before
+if {[string match 6_* $stage]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} elseif {![string match {[12]_*} $stage]} {
   estimate_parasitics -placement
 }
 

@@ -1,0 +1,274 @@
+Lane clock tree, routing and sign-off
+====================================
+
+The lane was taken from the placed database (placed WNS +0.156 ns at slow,
+ideal clocks) to GDS with the targets below, each keeping its database under
+``build/cte_lane/results`` and rerunning from the stage whose inputs changed.
+Every run used ``NUM_CORES=4``.
+
+.. code-block:: sh
+
+   make lane-cts lane-grt lane-route lane-final
+   make lane-abstract LANE_ABSTRACT_STAGE=4_cts   # early views for the top
+   make lane-eco                                  # fixes for sign-off, under eco/
+   make lane-abstract                             # views of the ECO database
+   signoff run signoff/cte_lane.toml -j 4
+
+Settings by stage are in ``flow/cte_lane/config.mk`` (synthesis to placement),
+``backend.mk`` (clock tree) and ``route.mk`` (routing and fill).
+
+Clock tree
+----------
+
+``cts_pre.tcl`` builds the top of the tree by hand. The clock pin feeds a
+trunk buffer, which drives the clock inputs of the write, read and CORDIC
+gates and a branch buffer for the 68 free flops, and an SRAM buffer. The SRAM
+branch runs down the corridor to a repeater at the band and then to one leaf
+buffer for each pair of SRAMs. The tree builder is given only the four flop
+branches (``-clk_nets``), with clusters of 8 and 200 um between buffers.
+
+``cts_post.tcl`` then adds delay cells ahead of each branch until its
+earliest flop is 1.05 ns behind the latest SRAM clock pin at slow, and further
+until the middles of the branches meet. Eight flops that the tree builder had
+hung on upper branch nets (218 ps of clock slew at slow) get a leaf buffer of
+their own. The constraints are read again with ``clock_tree_built`` set, the
+SRAM inputs are reported at both corners, and timing and hold are repaired
+with a hold margin of 0.08 ns. ``report_cts.tcl`` writes one report a corner
+(``build/cte_lane/reports/cts_*.rpt``).
+
+Clock arrival after the tree, midway between early and late, from placement
+parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - sinks
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - SRAM clock pins
+     - 8
+     - 0.645 to 0.649
+     - 0.469 to 0.473
+     - 0.364 to 0.368
+   * - CORDIC gate
+     - 1656
+     - 1.874 to 2.053
+     - 1.209 to 1.355
+     - 0.860 to 0.986
+   * - read gate
+     - 658
+     - 1.716 to 2.132
+     - 1.207 to 1.555
+     - 0.857 to 1.166
+   * - write gate
+     - 276
+     - 1.750 to 2.156
+     - 1.171 to 1.519
+     - 0.825 to 1.136
+   * - free flops
+     - 68
+     - 1.920 to 1.965
+     - 1.127 to 1.171
+     - 0.787 to 0.829
+
+The SRAM clock pins lead the earliest flop by 1.067 ns at slow (0.664 ns at
+typical, 0.434 ns at fast), and the latest flop is at 2.156 ns, inside the
+lane's 2.25 ns. The 488 registers on port paths lie within 0.129 ns of the
+mean arrival at slow. The worst clock-pin slew is 115 ps at slow, 96 ps at
+typical and 88 ps at fast.
+
+SRAM input hold before repair
+-----------------------------
+
+All 224 switching SRAM inputs met hold before any hold repair
+(``build/cte_lane/reports/4_sram_hold_before.rpt`` has every pin). The worst
+of each group over the four SRAMs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - slow (ns)
+     - fast (ns)
+   * - ``A_DIN``
+     - 0.481
+     - 0.189
+   * - ``A_ADDR``
+     - 1.006
+     - 0.435
+   * - ``B_ADDR``
+     - 0.845
+     - 0.306
+   * - ``A_MEN``, ``A_WEN``
+     - 1.616
+     - 0.620
+   * - ``B_MEN``, ``B_REN``
+     - 1.425
+     - 0.543
+
+Hold repair then added 353 buffers on flop-to-flop paths between branches,
+none of them on an SRAM input, so the room kept at the band's edges was not
+needed.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - worst hold (ns)
+     - overflow
+     - DRC
+     - std-cell area (um2)
+     - decided
+   * - tree builder alone, SRAM pins on the clock net
+     - tree (trial)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - SRAM pins at 0.86 ns and flops at 1.91 to 2.36 ns: 1.05 ns ahead but 0.11 ns over the lane's insertion; own trunk and SRAM branch
+   * - own trunk, branches raised to 1.10 ns ahead
+     - tree
+     - +0.022
+     - 0
+     - +0.081
+     - 
+     - 
+     - 
+     - latest flop 2.347 ns, free flops 0.2 ns before the mean; advance 1.05 ns and middles balanced
+   * - middles balanced
+     - tree
+     - +0.042
+     - 0
+     - +0.048 (fast)
+     - 
+     - 
+     - 388,225
+     - clock slew 206 ps at typical on eight flops; leaf buffers added (figures are of that run)
+   * - tree's double spacing, Metal2 at 0.65
+     - global route
+     - 
+     - 
+     - 
+     - 410 to 450
+     - 
+     - 
+     - stopped: one rule given up every 30 iterations
+   * - no double spacing, Metal2 at 0.65
+     - global route
+     - 
+     - 
+     - 
+     - 452, 410, 434
+     - 
+     - 
+     - stopped at iteration 30 of 50: not converging in the corridor
+   * - Metal2 at 0.5
+     - global route
+     - +0.113
+     - 0
+     - +0.079
+     - 0
+     - 
+     - 395,167
+     - kept; 6 extra iterations, 37 diodes
+   * - detailed route, fill, final
+     - GDS
+     - +0.340
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 395,243
+     - 7 router iterations, 14 more diodes and 4 more, 0 violations, 12.5 minutes
+   * - sign-off of the final database
+     - sign-off
+     - +0.223
+     - 0
+     - +0.061
+     - 
+     - 0
+     - 395,240
+     - FAIL: electrical, gatesim, record
+   * - ECO with ``repair_design`` and scan port buffers
+     - sign-off (partial)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - port buffers mended, capacitance unchanged, 2 antenna nets: sizing by net span, antenna repair in the ECO
+   * - ECO with sizing and antenna repair
+     - GDS
+     - +0.348
+     - 0
+     - +0.060
+     - 
+     - 0
+     - 396,967
+     - see sign-off below
+
+Sign-off
+--------
+
+The first whole run on the final database ended with::
+
+   FAIL  electrical   10 of 19 items passed
+     fail capacitance/func/slow_1p08V_125C: 18 pins over; worst output3945/X 445.8 fF (at most 300), output3947/X 420.6 fF (at most 300)
+     fail slew/func/slow_1p08V_125C: 3 pins over; worst output3945/X 2.804 ns (at most 2.507), output3947/X 2.648 ns (at most 2.507)
+     fail port_buffers: 5 ports meet logic with no buffer or pad between: scan_in[3], scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+   SIGNOFF FAIL cte_lane (not signed off): 26 passed; failed: gatesim, electrical, record
+
+The capacitance and slew misses are ``sg13g2_buf_1`` cells (the output
+buffers of ``mag_data`` and placement buffers in the corridor) on nets of 650
+to 970 um from the band to the north edge. The flow's repair saw them on
+estimated wires, and sign-off extracts at maximum RC. The scan ports lost
+their buffers when the chains were stitched after the ports were buffered.
+
+``eco.tcl`` works on the routed database with every other cell locked: it
+runs ``repair_design`` with 40% capacitance and 30% slew margin on placement
+estimates (33 buffers in 36 nets), makes every ``sg13g2_buf_1`` and
+``sg13g2_buf_2`` on a net over 650 um long an ``sg13g2_buf_4`` (133 cells),
+puts a buffer beside each scan port that meets logic directly, takes the
+wires off the 343 nets that changed, and routes again with up to three
+rounds of antenna repair. A first ECO without the sizing left the
+capacitance figures unchanged (the repair read ``EST-0027`` wire-load models
+on extracted parasitics, then placement estimates below the routed length)
+and broke the antenna rule on two rerouted nets (ratio 275.66 on
+``net8633``), which the repair rounds now catch.
+
+The whole run on the ECO database ended with::
+
+   PASS  electrical   19 of 19 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  slack        42 of 42 items passed
+   FAIL  gatesim      0 of 22 items passed
+     fail synth/test=workload: fails from seed2, ones: %Error: cte_top.sv:386: Assertion failed in cte_tb.dut: 'assert' failed.
+     fail final/test=workload: fails from seed2, ones: %Error: cte_top.sv:386: Assertion failed in cte_tb.dut: 'assert' failed.
+   ERROR record       0 of 1 items passed
+     error run: runs/signoff.csv has no row for cte_lane: run once with --record, and commit it
+   SIGNOFF FAIL cte_lane (not signed off): 27 passed; failed: gatesim, record
+
+Its figures: setup slack +0.233 ns, hold slack +0.063 ns, cell area
+396,970 um2, 1.223 m of signal wire, 69.7 mW. The gate-level bench fails in
+the same way on the synthesized netlist, so it is not a layout fault. The
+earlier run failed from other random starts (1 and 3) with the noise floor
+nonzero right after reset, the later one from start 2 and all ones on the
+lane agreement assertion: in both, a lane register that reset does not
+clear reaches ``mag_valid`` or ``out_valid``. Both failures stand in
+``signoff/pending``, and the run was not repeated with those rows.
+
+The timing views in ``build/cte_lane/abstract`` are written from the ECO
+database, one corner a session without ``set_driving_cell``. The fast
+view's clock-to-output is at most 0.43 of the slow view's (``scan_out[2]``,
+0.855 against 1.978 ns).
