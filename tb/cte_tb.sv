@@ -1095,14 +1095,22 @@ module cte_tb;
 
   // Resets
 
-  // Both resets fall just after time 0, so that their falling edges clear every register
+  // Power-on reset: both resets fall just after time 0 with test_mode up, so the
+  // reset synchronizers are bypassed and every register sees a falling edge.
+  // Simulators act on an asynchronous reset only at that edge, and a synchronizer
+  // starting at 0 would never give one. test_mode drops while both resets are low.
   initial begin
+    test_mode = 1'b1;
     #0.5;
     rst_n = 1'b0;
     presetn = 1'b0;
+    #1;
+    test_mode = 1'b0;
   end
 
   task automatic reset_both_initial();
+    if ($realtime < 2.0)
+      #(2.0 - $realtime);
     rst_n = 1'b0;
     presetn = 1'b0;
     repeat (CORE_RESET_CYCLES + 5) @(posedge clk);
