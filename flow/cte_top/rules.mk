@@ -1,0 +1,68 @@
+# cte_top flow targets, included by the top Makefile
+# Each stage keeps its database under build/cte_top/results and reruns when
+# its own inputs or an earlier stage change.
+
+TOP_FLOW := flow/cte_top
+TOP_BUILD := $(CURDIR)/build/cte_top
+TOP_RESULTS := $(TOP_BUILD)/results
+TOP_REPORTS := $(TOP_BUILD)/reports
+
+# ORFS for the top: every run uses 4 threads and writes under build/cte_top.
+# TOP_LANE_VIEWS points at another lane abstract, for example one drawn from the plan.
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/config.mk NUM_CORES=4 \
+  WORK_HOME=$(TOP_BUILD) RESULTS_DIR=$(TOP_RESULTS) LOG_DIR=$(TOP_BUILD)/logs \
+  REPORTS_DIR=$(TOP_REPORTS) OBJECTS_DIR=$(TOP_BUILD)/objects \
+  $(if $(TOP_LANE_VIEWS),TOP_LANE_VIEWS=$(abspath $(TOP_LANE_VIEWS)))
+
+top_run = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
+
+TOP_VIEWS := $(or $(TOP_LANE_VIEWS),build/cte_lane/abstract)
+TOP_LANE := $(TOP_VIEWS)/cte_lane.lef $(TOP_VIEWS)/cte_lane_slow.lib $(TOP_VIEWS)/cte_lane_fast.lib
+TOP_RTL := $(sort $(wildcard rtl/cte_top*.sv)) rtl/cte_sync.sv rtl/cte_reset_sync.sv rtl/cte_clock_gate.sv
+TOP_SDCS := constraints/cte_top_func.sdc constraints/cte_top_shift.sdc $(TOP_FLOW)/cte_top.sdc
+TOP_COMMON := flow/common/checks.tcl flow/common/scan.tcl flow/common/make_tracks.tcl
+
+.PHONY: top-synth top-floorplan top-place top-grt top-cells
+
+top-synth: $(TOP_RESULTS)/1_synth.odb
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP_RESULTS)/3_place.odb $(TOP_REPORTS)/place_slow.rpt $(TOP_REPORTS)/place_fast.rpt $(TOP_BUILD)/cte_top_placed.png
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+
+# Synthesis with the lanes as black boxes, then every SDC name checked
+$(TOP_RESULTS)/1_synth.odb: $(TOP_RTL) $(TOP_SDCS) $(TOP_LANE) $(TOP_FLOW)/config.mk $(TOP_FLOW)/sdc_check.tcl
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) synth
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.v
+	scripts/lane_cells.sh $(TOP_RESULTS)/1_2_yosys.v
+	$(call top_run,$(TOP_FLOW)/sdc_check.tcl,1_3_sdc_check)
+
+# Floorplan: outline, lanes, scan flops, grid
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_COMMON) $(TOP_FLOW)/fastroute.tcl \
+    $(TOP_FLOW)/outline.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/scan_replace.tcl $(TOP_FLOW)/pdn.tcl
+	$(TOP_ORFS) do-floorplan
+
+# Pins, global placement, scan chains, repair, detailed placement
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb \
+    $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/strips.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/place.tcl
+	$(TOP_ORFS) do-place
+
+# Placed timing, one corner a session
+$(TOP_REPORTS)/place_%.rpt: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/report_place.tcl
+	TOP_CORNER=$* TOP_REPORT=$@ $(call top_run,$(TOP_FLOW)/report_place.tcl,3_7_report_$*)
+
+$(TOP_BUILD)/cte_top_placed.png: $(TOP_RESULTS)/3_place.odb flow/common/save_image.tcl flow/common/layout_image.py
+	LANE_IMAGE=$@ LANE_ODB=$< $(call top_run,flow/common/save_image.tcl,3_8_image)
+
+# Clock tree and global route, then the overflow of each strip. The report is
+# written when the route fails on congestion too, and the target fails then.
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/strip_overflow.tcl
+	rm -f $(TOP_REPORTS)/congestion*.rpt
+	$(TOP_ORFS) do-cts
+	$(TOP_ORFS) do-5_1_grt || { $(call top_run,$(TOP_FLOW)/strip_overflow.tcl,5_2_strips); exit 1; }
+	$(call top_run,$(TOP_FLOW)/strip_overflow.tcl,5_2_strips)
+
+# Logic cells of the last synthesis, without buffers and ties
+top-cells:
+	scripts/lane_cells.sh $(TOP_RESULTS)/1_2_yosys.v
