@@ -14,7 +14,7 @@ help:
 	@echo "make test             checks run by CI"
 	@echo "make bench            bench runs on the RTL through signoff, both levels"
 	@echo "make lane-place       lane through detailed placement (also top-place, top-grt)"
-	@echo "make signoff          every level to GDS, then signoff and the project's own checks"
+	@echo "make signoff          the lane to GDS and its sign-off, the top to global route, and the project's own checks"
 
 # CI: the function checks of both levels and the lane flow side by side, then the
 # early constraint checks and the floorplan targets on what was placed
@@ -43,20 +43,35 @@ function-top:
 bench-iterations:
 	tb/run_bench.sh -n 14 "+test=workload" "+test=stalls +seed=11 +doppler_latency=0" "+test=review +seed=12 +doppler_latency=40"
 
-# The lane through global placement, then the top's netlist and floorplan on the lane's abstract
+# The lane through global placement, where its own checks stop a bad start, and on
+# through detailed placement, so that keep-outs are judged on a legal placement; then
+# the top through placement on that lane's abstract
 ci-flow:
 	$(MAKE) --no-print-directory lane-gpl
-	$(MAKE) --no-print-directory lane-abstract LANE_ABSTRACT_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory lane-place
+	$(MAKE) --no-print-directory lane-abstract LANE_ABSTRACT_STAGE=3_place
 	$(MAKE) --no-print-directory top-place
 
 early-lane:
-	$(SIGNOFF) run signoff/cte_lane.toml --early build/cte_lane/results/3_3_place_gp.odb
+	$(SIGNOFF) run signoff/cte_lane.toml --early build/cte_lane/results/3_place.odb
 
 early-top:
 	$(SIGNOFF) run signoff/cte_top.toml --early build/cte_top/results/3_place.odb
 
 check-floorplan:
-	LANE_PLACED_ODB=build/cte_lane/results/3_3_place_gp.odb openroad -no_splash -exit scripts/check_floorplan.tcl
+	openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# The long run, outside CI. The top is not yet taken past global route, so its
+# sign-off is not run here; every check below still runs when one before it fails.
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory lane-eco lane-abstract || status=1; \
+	$(SIGNOFF) run signoff/cte_lane.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory top-grt || status=1; \
+	for check in four-state scan-flush idle-power flat-timing clock-insertion check-floorplan; do \
+	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 -include flow/*/rules.mk
 -include scripts/*.mk

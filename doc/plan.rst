@@ -30,8 +30,8 @@ Names
    * - modes
      - ``func``, and ``shift`` (both clocks at 40 ns, ``scan_en`` = 1, ``test_mode`` = 1)
    * - sizing parameter
-     - ``CORDIC_ITERATIONS`` of ``cte_lane``, 8 to 14, 12 until the first synthesis, set by
-       the macro ``CTE_CORDIC_ITERATIONS``
+     - ``CORDIC_ITERATIONS`` of ``cte_lane``, 8 to 14, set to 8 after the first synthesis
+       by the macro ``CTE_CORDIC_ITERATIONS``
    * - SRAM
      - ``RM_IHPSG13_2P_1024x32_c2_bm_bist``, four a lane, sixteen in all
 
@@ -100,8 +100,14 @@ Sizes
 
 The cell estimate is about 15,000 cells per lane and 15,000 of the top's own, 75,000 in
 all with 16 SRAMs. The CORDIC moves the lane's size most, about four pipelines of N stages
-with two 23-bit adders each. N is 12 until the first synthesis, and may then be set
-anywhere from 8 to 14 with the throughput unchanged.
+with two 23-bit adders each. N may be set anywhere from 8 to 14 with the throughput
+unchanged. The first synthesis gave about 1,500 cells an iteration on top of about 7,300
+for the rest of the lane, so no value in the range reaches 15,000 cells: 8 gives 19,443
+logic cells and 12 gives 25,814 (counts by value in the run record of lane cell counts).
+We use 8, the value nearest the estimate. The residual angle after 8 iterations is under
+0.45 degrees, which costs at most 0.003% of the magnitude, besides a few LSBs of
+truncation in the shifts.
+The top's own first synthesis gave 15,692 logic cells.
 
 For the floorplan we start from 0.375 mm2 of standard-cell area per lane after scan
 replacement, which is 25 um2 a cell at 15,000 cells. Both outlines are set again from the

@@ -12,8 +12,8 @@ name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 [[macro]]
 name = "cte_lane"
 lef = "build/cte_lane/abstract/cte_lane.lef"
-gds = "build/cte_lane/results/6_final.gds"
-lib = { slow = "build/cte_lane/abstract/cte_lane_slow.lib", fast = "build/cte_lane/abstract/cte_lane_fast.lib" }
+gds = "build/cte_lane/eco/6_final.gds"
+lib = { slow = "build/cte_lane/abstract/cte_lane_slow.lib", typical = "build/cte_lane/abstract/cte_lane_typ.lib", fast = "build/cte_lane/abstract/cte_lane_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -22,6 +22,16 @@ sdc = ["constraints/cte_top_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/cte_top_shift.sdc"]
+
+# The floor that every other port's constraint must reach, in both modes: scan ports
+# in func (a quarter of their chain's period), functional ports in shift, clock and
+# reset drivers. The specification's budgets come first, from the included limits.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
 
 [[timing.port]]
 name = "scan_*"

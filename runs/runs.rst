@@ -1,0 +1,143 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner in
+the functional mode unless the row says otherwise; hold is the worst hold slack
+at either corner. Figures marked "estimate" rest on placement parasitics, an
+ideal or planned clock, or an interim lane abstract. The records beside this
+table give the tool's own lines, the diagnosis and what followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 22 12 11 8 7 12 10 6 12
+
+   * - level
+     - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - lane
+     - first synthesis, 8 to 14 CORDIC iterations (``cells_cte_lane.rst``)
+     - 311d7cb
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 278,498 logic at 8
+   * - top
+     - first synthesis (``cells_cte_top.rst``)
+     - 311d7cb
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 322,220 logic
+   * - lane
+     - corridor 268 um (``lane_route.rst``)
+     - be3211b
+     - placement, trial global route
+     - +0.161
+     - 0
+     - +0.050 (estimate)
+     - 1,243
+     - 
+     - 
+   * - lane
+     - corridor 290 um
+     - be3211b
+     - detailed placement
+     - +0.156
+     - 0
+     - +0.055 (estimate)
+     - 0
+     - 
+     - 357,252 cells
+   * - top
+     - interim abstracts, units mirrored into their strips (``cte_top_place.rst``)
+     - 900ecf4
+     - placement, global route
+     - +0.017 (estimate)
+     - 0
+     - -0.182 (ideal)
+     - 1,120 gcells, north strip
+     - 
+     - 
+   * - both
+     - flat timing on placed levels (``flat_timing.rst``)
+     - fecc016
+     - placement
+     - -4.362 (estimate)
+     - -262.4
+     - -0.601
+     - 
+     - 
+     - 
+   * - lane
+     - own trunk and SRAM branch, final tree (``lane_route.rst``)
+     - 28d05dc
+     - clock tree
+     - +0.042
+     - 0
+     - +0.048
+     - 
+     - 
+     - 388,225 cells
+   * - lane
+     - Metal2 adjustment 0.65 (two runs)
+     - 28d05dc
+     - global route, stopped
+     - 
+     - 
+     - 
+     - 410 to 452
+     - 
+     - 
+   * - lane
+     - Metal2 adjustment 0.5
+     - 28d05dc
+     - global route
+     - +0.113
+     - 0
+     - +0.079
+     - 0
+     - 
+     - 395,167 cells
+   * - lane
+     - detailed route and final
+     - 28d05dc
+     - GDS
+     - +0.340
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 395,243 cells
+   * - lane
+     - first whole sign-off
+     - 28d05dc
+     - sign-off, FAIL (electrical, gatesim, record)
+     - +0.223
+     - 0
+     - +0.061
+     - 
+     - 0
+     - 395,240 cells
+   * - lane
+     - ECO and second whole sign-off
+     - 28d05dc
+     - sign-off, FAIL (gatesim, record)
+     - +0.233
+     - 0
+     - +0.063
+     - 
+     - 0
+     - 396,970 cells

@@ -1,0 +1,79 @@
+# Fennimore-CTE
+
+Fennimore-CTE is the range-Doppler corner-turn engine of an in-cabin radar processor, in IHP
+SG13G2 at 100 MHz. Four receive channels each get a lane, one hardened partition (`cte_lane`)
+placed four times. A lane writes range rows into four skewed 1024x32 two-port SRAMs, reads them
+back as chirp columns for the Doppler FFT, and takes the magnitude of the Doppler bins that come
+back with a pipelined CORDIC. The top (`cte_top`) fans rows out to the lanes, forwards columns
+east, sums the four lanes' magnitudes per cell, keeps a recursively averaged noise floor per range
+bin and streams the magnitude map to the detector. Control is a 32-bit APB register file on its
+own clock.
+
+![routed lane](runs/cte_lane_routed.png)
+
+The routed lane (1701 x 1066 um): four SRAMs in the corners facing a central band of standard
+cells, and the corridor that joins the band to the pins on the north edge. The top places four of
+these in a 2 x 2 array with 50 um channels and strips of top logic north and south
+(`runs/cte_top_placed.png`).
+
+## Targets and results
+
+Every figure names the commit whose files made it and the run or record it comes
+from; figures from placement or an interim abstract are estimates. The design is
+**not signed off**: the lane's whole sign-off run ends FAIL on two checks, and the
+top has been taken only through placement and global route.
+
+| target | limit | measured | commit, run | status |
+|---|---|---|---|---|
+| core clock, lane, slow corner with OCV | 10 ns, slack >= 0 | setup +0.233 ns, hold +0.063 ns (fast) | 28d05dc, lane sign-off after ECO (`runs/lane_route.rst`) | met at the lane |
+| core clock, top | 10 ns | +0.017 ns placed, ideal clock (estimate) | 900ecf4, top placement (`runs/cte_top_place.rst`) | open: no routed top |
+| flat timing, four contexts | slack >= 0 | func/slow -4.36 ns (estimate, placed views, before the strip input registers) | fecc016, `runs/flat_timing.rst` | open |
+| sustained rate | 512 cycles a cube | 512 | 0820c82, bench `+test=workload` through `signoff --only bench` | met |
+| column-read latency | at most 7 cycles | 4 | 0820c82, same run | met |
+| clock insertion, pin to any flop or SRAM, derated | 5.1 ns | lane tree 2.02 ns mean, 2.156 ns latest; both levels 7.14 ns with the first top tree | 28d05dc lane sign-off; fecc016 `runs/flat_timing.rst` | open at the top |
+| idle standard-cell power | at most 15% of sustained | 8.5% (top tree built, lanes placed, no parasitics: estimate) | 7b2028a, `runs/checks.rst` | open until final netlists |
+| lane outline | at most 2:1, 53% starting utilization | 1701.12 x 1065.96 um die (1.60:1), 52.5% | be3211b, lane placement | met, not yet frozen |
+| top outline | 1.3:1, channels at most 50 um | 1.3:1, channels 49.9 to 50.0 um (interim lane abstract) | `runs/check_floorplan.rst` | met on the interim outline |
+| strip routing | no overflow | 1,120 gcells over in the north strip | 900ecf4, top global route | open |
+| static IR drop | 1.5% a level | lane 0.062% (VDD), 0.045% (VSS) | 28d05dc, lane sign-off | met at the lane |
+| lane DRC, LVS, antennas | clean | 0, clean, 0 | 28d05dc, lane sign-off | met |
+| lane cells | about 15,000 | 19,443 logic cells at 8 CORDIC iterations (no value in 8 to 14 comes nearer) | 311d7cb, `runs/cells_cte_lane.rst` | over the estimate |
+| top's own cells | about 15,000 | 15,692 logic cells at first synthesis | 311d7cb, `runs/cells_cte_top.rst` | near the estimate |
+| coverage | 90% lines and branches | lane 100% / 100%, top 100% / 99.4% | acd0262, `signoff --only coverage` | met |
+| mutants | 85% all, 70% control | lane 100% / 85%, top 93.3% / 100% | a22019d, `runs/mutants.rst` | met |
+
+Open items with their figures stand in `signoff/pending`.
+
+## Tools
+
+The project needs the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts
+in `$FLOW_HOME` with OpenROAD and Yosys (with its built-in slang frontend), Verilator, Icarus
+Verilog, KLayout, Python 3 and GNU make, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
+
+## Running
+
+| command | what it does |
+|---|---|
+| `make test` | the test command, run by CI: lock, design and bench checks of both levels with mutants and coverage, the model's self-test, the lane flow through global placement with its checks, `signoff run --early` on both levels, and the floorplan and scan target check |
+| `make bench` | the bench on the RTL through `signoff`, both levels |
+| `make lane-place`, `make top-place` | each level through detailed placement, under `build/` |
+| `make top-grt` | the top through pin placement and global route |
+| `make lane-eco`, `make lane-abstract` | the lane to GDS with its ECO, and its LEF and Liberty for the top |
+| `make signoff` | the lane to GDS and its whole sign-off, the top to global route, and the project's own checks (four-state reset, scan flush, idle power, flat timing, clock insertion, floorplan) |
+
+`build/` holds every result and is never committed; `make` rebuilds it from the committed files.
+
+## Layout of the repository
+
+| folder | content |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | the self-checking top-level testbench |
+| `model/` | the bit-true reference model and its self-test |
+| `constraints/` | SDC by level and mode |
+| `flow/` | ORFS configurations, hook scripts and make rules for each level |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configurations, the specification's limits and the list of open items |
+| `doc/` | the specification (`plan.rst`, `interface.rst`), the review table and integration notes |
+| `runs/` | the run table, run records and report excerpts |
+| `tests/cases/` | test inputs that the project writes |
