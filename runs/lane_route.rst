@@ -272,3 +272,50 @@ The timing views in ``build/cte_lane/abstract`` are written from the ECO
 database, one corner a session without ``set_driving_cell``. The fast
 view's clock-to-output is at most 0.43 of the slow view's (``scan_out[2]``,
 0.855 against 1.978 ns).
+
+Gate-level simulation and the last sign-off runs
+------------------------------------------------
+
+After the ECO, gatesim was the one check left (``cte_lane:gatesim``). From
+random starts the bench read noise-floor entries that no reset had cleared::
+
+   ERROR cycle 74 pclk 37 (743.30 ns) in reset values: apb_prdata: NF[0] after reset (read 100): expected 00000000, got 058f22e0
+
+The same failure came from the synthesized netlist and from the RTL alone
+with ``--x-initial unique``, so the layout was not the cause. A trace showed
+the top's synchronized core reset at 0 from time 0: the bench drove both
+resets low at time 0, the reset synchronizer's output started at 0 from its
+random state, and a simulator acts on an asynchronous reset only at its
+falling edge, which the entries behind gated clocks never saw. In silicon the
+reset is a level and the design is right. The bench now powers on with
+``test_mode`` up, so the synchronizers are bypassed, drops both resets at
+0.5 ns and lowers ``test_mode`` while both are low (commit 0820c82). A first
+attempt that held the resets high for three ``pclk`` edges instead let the
+lane-agreement assertion fire on the random state before any reset, and was
+dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - failing checks
+   * - after the ECO (28d05dc)
+     - SIGNOFF FAIL, 27 passed
+     - gatesim (0 of 22), record
+   * - bench power-on fix, ``--record`` (70b31c5)
+     - SIGNOFF FAIL, 28 passed
+     - record, only for its own pending row
+   * - pending rows removed (70b31c5)
+     - SIGNOFF PASS, 29 passed
+     - none
+
+The last run's lines, in the order they finished::
+
+   PASS  slack        42 of 42 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS cte_lane: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults

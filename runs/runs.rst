@@ -141,3 +141,13 @@ table give the tool's own lines, the diagnosis and what followed.
      - 
      - 0
      - 396,970 cells
+   * - lane
+     - bench power-on fix, whole sign-off with ``--record``, then without pending rows
+     - 70b31c5
+     - SIGNOFF PASS
+     - +0.233
+     - 0
+     - +0.063
+     - 
+     - 0
+     - 396,967 cells

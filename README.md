@@ -20,11 +20,14 @@ these in a 2 x 2 array with 50 um channels and strips of top logic north and sou
 
 Every figure names the commit whose files made it and the run or record it comes
 from; figures from placement or an interim abstract are estimates. The design is
-**not signed off**: the lane's whole sign-off run ends FAIL on two checks, and the
-top has been taken only through placement and global route.
+**not signed off**. The lane's whole sign-off run on its ECO database gives SIGNOFF
+PASS (figures in `runs/signoff.csv`); the top has been taken only
+through placement and global route, so it has no sign-off run, and flat timing,
+clock insertion and idle power have only estimates.
 
 | target | limit | measured | commit, run | status |
 |---|---|---|---|---|
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | 70b31c5, `signoff run signoff/cte_lane.toml -j 6` (`runs/lane_route.rst`) | met at the lane |
 | core clock, lane, slow corner with OCV | 10 ns, slack >= 0 | setup +0.233 ns, hold +0.063 ns (fast) | 28d05dc, lane sign-off after ECO (`runs/lane_route.rst`) | met at the lane |
 | core clock, top | 10 ns | +0.017 ns placed, ideal clock (estimate) | 900ecf4, top placement (`runs/cte_top_place.rst`) | open: no routed top |
 | flat timing, four contexts | slack >= 0 | func/slow -4.36 ns (estimate, placed views, before the strip input registers) | fecc016, `runs/flat_timing.rst` | open |
@@ -34,7 +37,7 @@ top has been taken only through placement and global route.
 | idle standard-cell power | at most 15% of sustained | 8.5% (top tree built, lanes placed, no parasitics: estimate) | 7b2028a, `runs/checks.rst` | open until final netlists |
 | lane outline | at most 2:1, 53% starting utilization | 1701.12 x 1065.96 um die (1.60:1), 52.5% | be3211b, lane placement | met, not yet frozen |
 | top outline | 1.3:1, channels at most 50 um | 1.3:1, channels 49.9 to 50.0 um (interim lane abstract) | `runs/check_floorplan.rst` | met on the interim outline |
-| strip routing | no overflow | 1,120 gcells over in the north strip | 900ecf4, top global route | open |
+| strip routing | no overflow | 1,120 gcells over in the north strip; none east of the lanes' pins, where the bus cut sized the strips | 900ecf4, top global route (`runs/cte_top_place.rst`) | open |
 | static IR drop | 1.5% a level | lane 0.062% (VDD), 0.045% (VSS) | 28d05dc, lane sign-off | met at the lane |
 | lane DRC, LVS, antennas | clean | 0, clean, 0 | 28d05dc, lane sign-off | met |
 | lane cells | about 15,000 | 19,443 logic cells at 8 CORDIC iterations (no value in 8 to 14 comes nearer) | 311d7cb, `runs/cells_cte_lane.rst` | over the estimate |
