@@ -60,7 +60,7 @@ both strips straight over the lanes, where the abstract leaves no track, and
 the middle of the north strip overflowed on Metal3. Each net between the
 strips now gets a buffer in the nearest channel or margin, and Metal3 keeps 70%
 of its tracks (0.3 adjustment) instead of the lane's 50%. A global route of the
-placed database (10 congestion iterations, no clock tree) gave:
+placed database alone (10 congestion iterations, no clock tree) gave:
 
 .. list-table::
    :header-rows: 1
@@ -82,9 +82,57 @@ placed database (10 congestion iterations, no clock tree) gave:
      - 85 / 92
      - 39 / 102
 
-The stretches east of the east lanes' pins, the bus cut that sized the strips,
-had almost no overflow in any run (13 to 150 tracks at the very east edge, where
-the pins stand on neighbouring tracks).
+The flow's own global route comes after the clock tree and hold repair (1,200
+to 3,300 hold buffers), which added most of the north strip's load: after five
+iterations it had 3,629 cells and 12,990 tracks over there. The design review
+sized both strips by the bus cut east of the east lanes' pins (about 580 nets),
+but the north strip also holds about two thirds of the top's cells (noise
+floor, detector, APB, second adder level, the north lanes' column and bin
+stages), and their own wiring and clock tree overflowed it between the lane
+corridors, not at the bus cut. The north strip is now 320 um and the south
+strip keeps 260 um; the die grows to 3620.16 by 2784.60 um (still 1.300:1, side
+margins 106 um). Then only the pin columns at the west and east edges
+overflowed, where the pins stood on neighbouring tracks; with every other track
+(the placer's default spacing) that went too:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (flow's global route, 30 + 30 iterations)
+     - north strip
+     - north strip, east of the pins
+     - south strip
+     - south strip, east of the pins
+     - over a lane
+   * - north strip 320 um, pins on neighbouring tracks
+     - 11 / 27
+     - 37 / 140
+     - 0
+     - 18 / 89
+     - 0
+   * - pins on every other track
+     - 22 / 22
+     - 0
+     - 0
+     - 0
+     - 0
+   * - channel limited to 70 nets between the strips
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+
+The 22 cells that the second run left, one track each, sat at the mouth of the
+vertical channel in the north strip, where 110 buffered nets between the strips
+turned into it. With the channel limited to 70 of them and the margins taking
+the rest, the route ended with no overflow anywhere::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          380853        110374           28.98%             0 /  0 /  0
+   Metal3          637244        334732           52.53%             0 /  0 /  0
+   Metal4          655735        100753           15.36%             0 /  0 /  0
+   Metal5          790463        320099           40.50%             0 /  0 /  0
 
 Runs
 ----
@@ -98,7 +146,7 @@ Runs
      - WNS (ns)
      - TNS (ns)
      - hold (ns)
-     - overflow
+     - overflow (tracks)
    * - outline abstract
      - budget arcs
      - placement repair, stopped
@@ -126,21 +174,47 @@ Runs
      - -4.153
      - -56.8
      - +0.046 after the tree
-     - 18,737 gcells over lanes
-   * - units mirrored, speed script
+     - 22,506 over lanes
+   * - units mirrored, speed script, density 0.7
      - planned tree
-     - placement
+     - global route, stopped
      - +0.199
      - 0
      - -0.144 (ideal)
-     - see the table above
-   * - port logic, slew limit
+     - 10,701 north strip
+   * - port logic, slew limit, buffers between strips
      - planned tree
-     - placement and global route
+     - global route, failed on congestion
      - +0.017
      - 0
-     - -0.182 (ideal)
-     - below
+     - +0.021 after the tree
+     - 9,886 north strip after 15 iterations
+   * - north strip 320 um
+     - planned tree
+     - global route, failed on congestion
+     - +0.006
+     - 0
+     - +0.050 after the tree
+     - 256, at the edge pins
+   * - pins on every other track
+     - planned tree
+     - global route, failed on congestion
+     - +0.042
+     - 0
+     - +0.046 after the tree
+     - 22, channel mouth
+   * - channel limited to 70
+     - planned tree
+     - global route
+     - +0.048
+     - 0
+     - +0.044 after the tree
+     - 0
+
+WNS and TNS are placed figures at the slow corner (fast: +2.23 ns in the last
+run). After the clock tree the flow's own figure in the last run was -0.082 ns,
+from the flow's constraints with propagated clocks and placement parasitics,
+with 3,007 hold buffers. The last run placed 186 buffers between the strips.
 
 Not checked: timing after the tree against sign-off, detailed routing, and
 the lane's real abstract, which will move the outline (the placed lane is now

@@ -1,4 +1,4 @@
-# cte_top in ORFS: four hardened lanes with the shared logic in a north and a south strip
+# cte_top in ORFS: four hardened lanes, the top's own logic in a north and a south strip
 export PLATFORM = ihp-sg13g2
 export DESIGN_NAME = cte_top
 export DESIGN_NICKNAME = cte_top

@@ -60,7 +60,7 @@ $(TOP_BUILD)/cte_top_placed.png: $(TOP_RESULTS)/3_place.odb flow/common/save_ima
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/strip_overflow.tcl
 	rm -f $(TOP_REPORTS)/congestion*.rpt
 	$(TOP_ORFS) do-cts
-	$(TOP_ORFS) do-5_1_grt || { $(call top_run,$(TOP_FLOW)/strip_overflow.tcl,5_2_strips); exit 1; }
+	$(TOP_ORFS) do-5_1_grt || { TOP_ROUTE_FAILED=1 $(call top_run,$(TOP_FLOW)/strip_overflow.tcl,5_2_strips); exit 1; }
 	$(call top_run,$(TOP_FLOW)/strip_overflow.tcl,5_2_strips)
 
 # Logic cells of the last synthesis, without buffers and ties

@@ -50,11 +50,14 @@ foreach name {"north strip" "north strip, east of the lane pins" "south strip" \
   dict set cells $name 0
   dict set overflow $name 0
 }
-# The final report, else the last one the router wrote between its iterations
+# The final report; when the route failed without one, the last one that the
+# router wrote between its iterations
 set report $::env(REPORTS_DIR)/congestion.rpt
 if {![file exists $report]} {
-  set steps [lsort -dictionary [glob -nocomplain $::env(REPORTS_DIR)/congestion-*.rpt]]
-  set report [lindex $steps end]
+  set report ""
+  if {[info exists ::env(TOP_ROUTE_FAILED)]} {
+    set report [lindex [lsort -dictionary [glob -nocomplain $::env(REPORTS_DIR)/congestion-*.rpt]] end]
+  }
 }
 if {$report ne ""} {
   set handle [open $report]

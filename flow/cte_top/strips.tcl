@@ -94,13 +94,15 @@ global_placement -incremental -density [place_density_with_lb_addon] -routabilit
 # The lanes block every signal layer, and the global router sent nets with
 # pins in both strips straight over them rather than around. Each such net
 # gets a buffer in the nearest channel or margin that has room, for its pins
-# on the far side from its driver, which takes its wire through there.
+# on the far side from its driver, which takes its wire through there. The
+# channel takes fewer than the margins: with 110 nets, their turns at its
+# mouth into the north strip overflowed by a track in 22 routing cells.
 set core [$block getCoreArea]
 set boxes [lmap name {u_lane0 u_lane1} {[$block findInst $name] getBBox}]
 lassign $boxes west_lane east_lane
 set passages [list \
   [expr {([$core xMin] + [$west_lane xMin]) / 2}] 150 \
-  [expr {([$west_lane xMax] + [$east_lane xMin]) / 2}] 110 \
+  [expr {([$west_lane xMax] + [$east_lane xMin]) / 2}] 70 \
   [expr {([$east_lane xMax] + [$core xMax]) / 2}] 150]
 set fed 0
 foreach net [$block getNets] {
