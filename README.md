@@ -36,8 +36,8 @@ clock insertion and idle power have only estimates.
 | clock insertion, pin to any flop or SRAM, derated | 5.1 ns | lane tree 2.02 ns mean, 2.156 ns latest; both levels 7.14 ns with the first top tree | 28d05dc lane sign-off; fecc016 `runs/flat_timing.rst` | open at the top |
 | idle standard-cell power | at most 15% of sustained | 8.5% (top tree built, lanes placed, no parasitics: estimate) | 7b2028a, `runs/checks.rst` | open until final netlists |
 | lane outline | at most 2:1, 53% starting utilization | 1701.12 x 1065.96 um die (1.60:1), 52.5% | be3211b, lane placement | met, not yet frozen |
-| top outline | 1.3:1, channels at most 50 um | 1.3:1, channels 49.9 to 50.0 um (interim lane abstract) | `runs/check_floorplan.rst` | met on the interim outline |
-| strip routing | no overflow | 1,120 gcells over in the north strip; none east of the lanes' pins, where the bus cut sized the strips | 900ecf4, top global route (`runs/cte_top_place.rst`) | open |
+| top outline | 1.3:1, channels at most 50 um | 3620.16 x 2784.60 um, 1.300:1, channels 49.9 to 50.0 um | 141bb58, `runs/check_floorplan.rst` | met, not yet frozen |
+| strip routing | no overflow | 0 on every layer after the clock tree, north strip widened to 320 um | 141bb58, top global route (`runs/cte_top_place.rst`) | met (planned-tree lane views: estimate) |
 | static IR drop | 1.5% a level | lane 0.062% (VDD), 0.045% (VSS) | 28d05dc, lane sign-off | met at the lane |
 | lane DRC, LVS, antennas | clean | 0, clean, 0 | 28d05dc, lane sign-off | met |
 | lane cells | about 15,000 | 19,443 logic cells at 8 CORDIC iterations (no value in 8 to 14 comes nearer) | 311d7cb, `runs/cells_cte_lane.rst` | over the estimate |
