@@ -155,9 +155,9 @@ table give the tool's own lines, the diagnosis and what followed.
      - north strip 320 um, pins on every other track, channel at 70 nets (``cte_top_place.rst``)
      - 141bb58
      - clock tree, global route
-     - +0.006 (estimate)
+     - +0.048 placed, -0.082 after the tree (estimate)
      - 0
-     - +0.050 after the tree
+     - +0.044 after the tree
      - 0
      - 
      - 

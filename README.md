@@ -29,7 +29,7 @@ clock insertion and idle power have only estimates.
 |---|---|---|---|---|
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | 70b31c5, `signoff run signoff/cte_lane.toml -j 6` (`runs/lane_route.rst`) | met at the lane |
 | core clock, lane, slow corner with OCV | 10 ns, slack >= 0 | setup +0.233 ns, hold +0.063 ns (fast) | 28d05dc, lane sign-off after ECO (`runs/lane_route.rst`) | met at the lane |
-| core clock, top | 10 ns | +0.017 ns placed, ideal clock (estimate) | 900ecf4, top placement (`runs/cte_top_place.rst`) | open: no routed top |
+| core clock, top | 10 ns | +0.048 ns placed, -0.082 ns after the tree with placement parasitics (estimate, planned-tree lane views) | 141bb58, top clock tree and global route (`runs/cte_top_place.rst`) | open: no routed top |
 | flat timing, four contexts | slack >= 0 | func/slow -4.36 ns (estimate, placed views, before the strip input registers) | fecc016, `runs/flat_timing.rst` | open |
 | sustained rate | 512 cycles a cube | 512 | 0820c82, bench `+test=workload` through `signoff --only bench` | met |
 | column-read latency | at most 7 cycles | 4 | 0820c82, same run | met |
