@@ -1,6 +1,6 @@
 # Lane clock tree: names and queries for the tree hooks and reports
 
-# clock arrival helpers, as the SDC uses them
+# clock arrival procedures, as the SDC uses them
 source /opt/signoff/sdc.tcl
 
 set ::lane_clock_port clk
