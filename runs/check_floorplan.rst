@@ -22,8 +22,8 @@ The moved pin gave::
 The turned lane gave::
 
    check_floorplan: FAIL top lane orientation: u_lane1 is MX, not R0
-   check_floorplan: FAIL top channels: widths 49.92, 49.92, 50.00, -1027.30 um (at most 50), lanes not aligned
-   check_floorplan: FAIL top lane keep-outs: u_lane1: keep-out present, 35 cells within 10.0 um
+   check_floorplan: FAIL top channels: widths 49.92, 49.92, 50.00, -1015.96 um (at most 50), lanes not aligned
+   check_floorplan: FAIL top lane keep-outs: u_lane1: keep-out present, 56 cells within 10.0 um
    check_floorplan: FAIL top grid layers: supply straps on Metal1, TopMetal1, TopMetal2, 45 TopMetal1 straps over a lane (grid on TopMetal1 and TopMetal2)
    check_floorplan: 4 of 18 checks failed
 

@@ -1,11 +1,12 @@
-Top floorplan, placement and global route with an interim lane abstract
-=======================================================================
+Top floorplan, placement and global route
+=========================================
 
-These runs took the top through ``make top-place`` and ``make top-grt`` while
-the lane's own abstract (``make lane-abstract``) did not exist yet. Every
-figure rests on an interim abstract and is an estimate. Timing is at the slow
-corner in the functional mode, with parasitics from placement and ideal clocks,
-as ``build/cte_top/reports/place_slow.rpt`` gives it.
+These runs took the top through ``make top-place`` and ``make top-grt``, first
+on interim lane views while the lane's abstract did not exist yet, then on the
+lane's own abstract. Figures on interim views are estimates, and every lane
+view is an abstract. Timing is at the slow corner in the functional mode, with
+parasitics from placement and ideal clocks, as
+``build/cte_top/reports/place_slow.rpt`` gives it.
 
 Lane views
 ----------
@@ -134,6 +135,46 @@ the rest, the route ended with no overflow anywhere::
    Metal4          655735        100753           15.36%             0 /  0 /  0
    Metal5          790463        320099           40.50%             0 /  0 /  0
 
+The lane's own abstract
+-----------------------
+
+``make lane-abstract`` then wrote views from the lane with its clock tree
+(outline 1701.12 by 1065.96 um, clock-tree path 0.27 to 1.65 ns at the slow
+corner, and a typical view), and the flow switched to them. The die became
+3590.40 by 2761.92 um with the 320 um north strip. Placement met timing
+(+0.099 ns at slow, +3.31 ns at fast, TNS 0), and after the tree the flow read
+-0.304 ns with hold at +0.050 ns (2,608 hold buffers). The global route did not
+converge in three rounds of 30 iterations and was stopped::
+
+   region                                    cells   overflow
+   north strip                                 184        327
+   north strip, east of the lane pins            0          0
+   south strip                                   0          0
+   south strip, east of the lane pins            0          0
+   channels and margins                         41         41
+   over a lane                                2756       2762
+
+That is the end of the second round; ten iterations into the third it read 870
+cells (1,083 tracks) in the north strip and 896 over the lanes, most of them
+clock-tree nets between the strips.
+
+With a 360 um north strip (die 3642.72 by 2801.92 um, 1.300:1, side margins
+95 um) and the tree builder keeping its buffers off the lanes
+(``-obstruction_aware``), the route converged in 20 iterations with no
+overflow in any region::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          390079         95795           24.56%             0 /  0 /  0
+   Metal3          643796        338772           52.62%             0 /  0 /  0
+   Metal4          670989         92412           13.77%             0 /  0 /  0
+   Metal5          796068        318514           40.01%             0 /  0 /  0
+
+Placement met timing at +0.005 ns (slow, TNS 0) and +3.30 ns (fast); the
+tightest endpoint groups were the top's registers (+0.005), the lanes' row
+inputs (+0.108) and ``rfft_ready`` (+0.67). After the tree the flow read
++0.057 ns setup and +0.050 ns hold. Standard cells take 0.515 mm2 after
+placement, 168 of them buffers between the strips.
+
 Runs
 ----
 
@@ -210,12 +251,25 @@ Runs
      - 0
      - +0.044 after the tree
      - 0
+   * - lane's own abstract, north strip 320 um
+     - lane with its tree
+     - global route, stopped
+     - +0.099
+     - 0
+     - +0.050 after the tree
+     - 3,130 (327 north strip, 2,762 over lanes)
+   * - north strip 360 um, tree buffers off the lanes
+     - lane with its tree
+     - global route
+     - +0.005
+     - 0
+     - +0.050 after the tree
+     - 0
 
-WNS and TNS are placed figures at the slow corner (fast: +2.23 ns in the last
-run). After the clock tree the flow's own figure in the last run was -0.082 ns,
-from the flow's constraints with propagated clocks and placement parasitics,
-with 3,007 hold buffers. The last run placed 186 buffers between the strips.
+WNS and TNS are placed figures at the slow corner, with parasitics from
+placement. The runs on interim views are estimates. Hold before the tree is
+with ideal clocks and is repaired after it.
 
-Not checked: timing after the tree against sign-off, detailed routing, and
-the lane's real abstract, which will move the outline (the placed lane is now
-1701.12 by 1065.96 um).
+Not checked: timing after the tree against sign-off (only the flow's own
+figures above), the clock insertion delay against its limit, detailed routing
+and antennas.

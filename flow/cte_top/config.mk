@@ -35,8 +35,9 @@ export REMOVE_ABC_BUFFERS = 1
 # Floorplan
 # The south strip is sized by its bus cut east of the east lane's pins. The
 # north strip carries the same cut and about two thirds of the top's cells,
-# whose own wiring and clock tree overflowed Metal3 in its middle at 260 um.
-export TOP_NORTH_STRIP_HEIGHT = 320
+# whose own wiring and clock tree overflowed Metal3 in its middle at 260 um,
+# and still at 320 um with the lane's own abstract.
+export TOP_NORTH_STRIP_HEIGHT = 360
 export TOP_SOUTH_STRIP_HEIGHT = 260
 export TOP_CHANNEL_WIDTH = 50
 export TOP_ASPECT = 1.3
@@ -64,8 +65,10 @@ export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 
 # Clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 200
+# Tree buffers stay off the lanes. CTS_ARGS replaces the stock arguments, so
+# the cluster size (the kit's fanout limit of 8) and buffer distance are repeated.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -distance_between_buffers 200 -obstruction_aware
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
 

@@ -8,7 +8,7 @@ TOP_RESULTS := $(TOP_BUILD)/results
 TOP_REPORTS := $(TOP_BUILD)/reports
 
 # ORFS for the top: every run uses 4 threads and writes under build/cte_top.
-# TOP_LANE_VIEWS points at another lane abstract, for example one drawn from the plan.
+# TOP_LANE_VIEWS points at another lane abstract, for example an interim one.
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/config.mk NUM_CORES=4 \
   WORK_HOME=$(TOP_BUILD) RESULTS_DIR=$(TOP_RESULTS) LOG_DIR=$(TOP_BUILD)/logs \

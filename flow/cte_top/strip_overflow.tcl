@@ -56,7 +56,11 @@ set report $::env(REPORTS_DIR)/congestion.rpt
 if {![file exists $report]} {
   set report ""
   if {[info exists ::env(TOP_ROUTE_FAILED)]} {
-    set report [lindex [lsort -dictionary [glob -nocomplain $::env(REPORTS_DIR)/congestion-*.rpt]] end]
+    foreach step [glob -nocomplain $::env(REPORTS_DIR)/congestion-*.rpt] {
+      if {$report eq "" || [file mtime $step] > [file mtime $report]} {
+        set report $step
+      }
+    }
   }
 }
 if {$report ne ""} {
