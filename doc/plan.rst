@@ -109,9 +109,34 @@ We use 8, the value nearest the estimate. The residual angle after 8 iterations 
 truncation in the shifts.
 The top's own first synthesis gave 15,692 logic cells.
 
-For the floorplan we start from 0.375 mm2 of standard-cell area per lane after scan
-replacement, which is 25 um2 a cell at 15,000 cells. Both outlines are set again from the
-first synthesized area and fixed at RTL freeze.
+The lane's core is sized from the synthesized area of the frozen RTL, and the top's strips
+are checked against the top's own area. The floorplan removes the buffers that ABC added,
+replaces every flop by its scan flop and gives every tied pin a tie cell of its own, and the
+area after these steps is the one that counts. Areas are those of the cells' LEF views,
+without the SRAMs and the lanes.
+
+.. list-table:: Standard-cell area (um2)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - step
+     - ``cte_lane``
+     - ``cte_top``
+   * - synthesized netlist
+     - 290,551
+     - 340,262
+   * - ABC buffers removed
+     - -12,244 (1,149 cells)
+     - -8,588 (1,121 cells)
+   * - scan replacement, 14.52 um2 a flop
+     - +38,581 (2,658 flops)
+     - +69,862 (4,813 flops)
+   * - one tie cell a tied pin
+     - +26,331 (3,630 cells)
+     - +20,728 (2,858 cells)
+   * - after scan replacement
+     - 343,219
+     - 422,264
 
 SRAM
 ----
@@ -179,36 +204,47 @@ over the placeable area. The placeable area is the core less the SRAMs and the p
 their 10 um halos that lie inside it. Because the SRAMs sit at the core's edges, only their
 inner two sides carry a halo inside the core.
 
+The band and corridor widths are the two free variables. The corridor is set by the pins.
+The north edge over it carries 537 pins on Metal2 and Metal4: rows in (130) on its west
+part, columns out (130) and bins in (161) on its east part, and magnitudes (85), control
+(20), clock, reset and scan (11) in the middle. At one pin per two tracks of 0.48 um on each
+of the two layers they would fit in 258 um, but global routing overflowed a 268 um corridor
+(run table, corridor 268 um), so the corridor is given 0.54 um a pin. The band then follows
+from the 53% target with the halo rule above.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - quantity
      - derivation
-   * - core width
-     - 2 x (685.49 + 10) + 290 (corridor) = 1680.98 um
-   * - core height
-     - 2 x (385.37 + 10) + 285 (band) = 1075.74 um
-   * - core area
-     - 1680.98 x 1075.74 = 1.808 mm2
+   * - placeable area at 53%
+     - 343,219 / 0.53 = 647,583 um2
    * - SRAMs with inner halos
-     - 4 x 695.49 x 395.37 = 1.100 mm2
+     - 2 x (685.49 + 10) by 2 x (385.37 + 10) = 1390.98 x 790.74 um, 1,099,904 um2
+   * - corridor
+     - 537 x 0.54 = 289.98 um
+   * - core width
+     - 1390.98 + 289.98 = 1680.96 um (3502 sites)
+   * - core height
+     - (647,583 + 1,099,904) / 1680.96 = 1039.58 um, rounded up to 276 rows of 3.78 um,
+       1043.28 um (band 252.54 um)
    * - placeable area
-     - 1.808 - 1.100 = 0.708 mm2
+     - 1680.96 x 1043.28 - 1,099,904 = 653,808 um2
    * - starting utilization
-     - 0.375 / 0.708 = 52.9%, against 53%
+     - 343,219 / 653,808 = 52.5%, against 53%
+   * - die
+     - (1680.96 + 2 x 10.08) x (1043.28 + 2 x 11.34) = 1701.12 x 1065.96 um
+   * - die area
+     - 1,813,326 um2
    * - aspect ratio
-     - 1680.98 / 1075.74 = 1.56, against at most 2
+     - 1701.12 / 1065.96 = 1.60, against at most 2
 
-The band and corridor widths are the two free variables. The corridor is set by the pins
-below, and the band then follows from the 53% target with the halo rule above. The lane's
-die and core coincide, so the top's channels are measured between lane cores.
-
-The north edge over the corridor carries about 540 pins on Metal2 and Metal4: rows in
-(130) on its west part, columns out (130) and bins in (161) on its east part, and
-magnitudes (85), control (20), clock, reset and scan (11) in the middle. At one pin per two
-tracks of 0.48 um on each of the two layers they need about 258 um of the 290 um corridor.
-The south lanes, placed at MX by the top, show the same edge to the south strip.
+Rounding the core up to whole rows costs 0.5 points of utilization. The margin of 21 sites
+(10.08 um) east and west and 3 rows (11.34 um) north and south holds the outer halos and the
+pin shapes. The top's channels are measured between lane dies, not cores. The pins span
+x = 707.57 to 993.55 um of the north edge. The south lanes, placed at MX by the top, show
+the same edge to the south strip.
 
 Top floorplan
 -------------
@@ -222,11 +258,22 @@ those stages, the first adder level of the south pair and the reset synchronizer
 buses for the east lanes and column and bin buses for the west lanes run along the strips.
 Top signals never cross a lane.
 
-The strips are sized by their worst bus cut, not by their logic. East of the east lane's
-pins each strip carries two lanes' columns and bins, 2 x (128 + 2 + 160 + 1) = 582 nets,
-and only Metal3 and Metal5 run horizontally. The top grid's via stacks from Metal1 to
-TopMetal1 take about a quarter of the tracks where they stand, and we plan for 70% use of
-the rest.
+The strips are first sized by their worst bus cut. East of the east lane's pins each strip
+carries two lanes' columns and bins, 2 x (128 + 2 + 160 + 1) = 582 nets, and only Metal3
+and Metal5 run horizontally. The top grid's via stacks from Metal1 to TopMetal1 take about
+a quarter of the tracks where they stand, and we plan for 70% use of the rest. This sets
+the south strip at 260 um.
+
+The north strip carries the same cut and about two thirds of the top's cells as well: the
+noise floor, the detector, the APB logic, the second adder level and the north lanes'
+column and bin stages. Their own wiring and clock tree overflowed Metal3 in the middle of
+the strip, between the lane corridors and not at the bus cut, at 260 um and again at
+320 um on the lane's own abstract. At 360 um, with the tree's buffers kept off the lanes,
+global route ends without overflow (run record of the top's placement).
+
+The die height is the sum of the strips, the lanes and the channel between the lane rows.
+The width follows from the 1.3:1 aspect ratio, and the west and east margins take what is
+left over.
 
 .. list-table::
    :header-rows: 1
@@ -236,37 +283,48 @@ the rest.
      - derivation
    * - tracks needed per layer
      - 582 / (0.70 x 0.75 x 2) = 554, which is 266 um at 0.48 um
-   * - strip width chosen
+   * - south strip
      - 260 um, 2 x 541 = 1,082 tracks, 812 after the via stacks, 72% use
    * - reserve in the real pitch
      - the horizontal layers' pitch is 0.42 um, giving 928 usable tracks and 63% use
-   * - die width
-     - 65 + 1681 + 50 + 1681 + 65 = 3542 um
+   * - north strip
+     - 360 um, for its own logic and clock tree
+   * - channels
+     - 50.00 um between the lane rows, 49.92 um between the lane columns (50 um rounded
+       down to the 0.48 um grid)
    * - die height
-     - 260 + 1076 + 50 + 1076 + 260 = 2722 um
+     - 360 + 1065.96 + 50 + 1065.96 + 260 = 2801.92 um
+   * - die width
+     - 1.3 x 2801.92 = 3642.50 um, to the 0.48 um grid 3642.72 um
+   * - side margins
+     - 3642.72 - 2 x 1701.12 - 49.92 = 190.56 um, 95.52 um west and 95.04 um east
    * - aspect ratio
-     - 3542 / 2722 = 1.30
+     - 3642.72 / 2801.92 = 1.300
    * - die area
-     - 9.64 mm2
+     - 10,206,610 um2
 
 We size with 0.48 um, the pitch of the upright layers, so the real 0.42 um pitch of Metal3
-and Metal5 is kept as reserve. The west and east margins of 65 um bring the die to 1.3:1
-and give room for the pins and the bus turns. The top's own logic of about 0.375 mm2 fills
-about a fifth of the two strips (2 x 3542 x 260 um = 1.84 mm2).
+and Metal5 is kept as reserve. The margins give room for the pins and the bus turns. The
+top's own 422,264 um2 of cells fill 18.7% of the two strips (3642.72 x 620 um =
+2,258,486 um2). Every lane has a 10 um keep-out inside the channels and margins.
 
 The vertical channel carries the clock trunk, both resets after their synchronizers,
 ``pclk``, the south pair's partial sums (89 nets), the south lanes' control (22) and the
-north lanes' scan chains (8), about 125 nets and at most 150. It has no cell rows, so no
-via stacks stand in it, and Metal2 and Metal4 give 2 x 104 = 208 tracks, 60% to 72% used.
-If global route shows overflow there, the south lanes' control moves to the west margin.
-The horizontal channel between the lane rows carries no signal.
+north lanes' scan chains (8), about 125 nets and at most 150. Metal2 and Metal4 give
+2 x 104 = 208 tracks, 60% to 72% used. Two of the top grid's TopMetal1 straps run up the
+channel, and their via stacks take some of those tracks. Its rows take only repeaters and
+buffers. Nets with pins in both strips get a buffer in the vertical channel or in a
+margin. The channel takes at most 70 of them and each margin 150, because 110 of them
+turning at the channel's mouth overflowed the north strip by a track. If global route shows
+overflow in the channel, the south lanes' control moves to the west margin. The horizontal
+channel between the lane rows carries no signal.
 
 Top pins are placed by edge and by strip. The row pins of the north lanes sit on the north
 strip's stretch of the west edge and those of the south lanes on the south strip's, on
 Metal3 and Metal5. Each strip's column and bin pins sit on its own stretch of the east edge,
-about 580 pins on Metal3 and Metal5 in 260 um, which is one pin per 0.9 um on each layer.
-Detector and APB pins are on the north edge and clocks, resets, test and scan pins on the
-south edge, on Metal2 and Metal4.
+about 580 pins on Metal3 and Metal5 in 260 um of the south strip, which is one pin per
+0.9 um on each layer, and in 360 um of the north strip. Detector and APB pins are on the
+north edge and clocks, resets, test and scan pins on the south edge, on Metal2 and Metal4.
 
 Port budgets
 ------------
@@ -275,8 +333,8 @@ Budgets count from the mean clock arrival at the registers, at the slow corner, 
 0.3 ns setup uncertainty on ``clk``, 0.6 ns on ``pclk`` and 5% OCV. The lane's budgets are
 set by the lane farthest from each edge, and one constraint set serves all four instances.
 The farthest paths are the row buses from the west pins to an east lane's pins and the
-column buses from a west lane's pins to the east edge, both about 2.6 mm (65 + 1681 + 50 +
-840 um).
+column buses from a west lane's pins to the east edge, both about 2.7 mm (96 + 1701 + 50 +
+851 um).
 
 .. list-table:: First lane budget set (ns, delay outside the lane)
    :header-rows: 1
@@ -300,7 +358,7 @@ column buses from a west lane's pins to the east edge, both about 2.6 mm (65 + 1
    * - ``out_valid``, ``out_data``
      - out
      - 4.0
-     - wire of up to 2.6 mm to the column stage and its setup
+     - wire of up to 2.7 mm to the column stage and its setup
      - 5.7
    * - ``out_ready``
      - in
@@ -310,7 +368,7 @@ column buses from a west lane's pins to the east edge, both about 2.6 mm (65 + 1
    * - ``bin_valid``, ``bin_data``
      - in
      - 4.0
-     - bin stage register and wire of up to 2.6 mm
+     - bin stage register and wire of up to 2.7 mm
      - 5.7
    * - ``mag_valid``, ``mag_data``
      - out
@@ -567,3 +625,33 @@ Liberty. The project's own scripts cover flat timing across both levels, clock i
 starting utilization, channel and strip widths, idle power, the scan flush and the
 four-state reset check. The testbench reports ``FIGURE cube_cycles`` (at most 512) and
 ``FIGURE col_latency`` (at most 7).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 900ecf4, the last change to ``rtl/``, which registers the
+lanes' magnitudes at the strip before the first add. The outlines derived above from the
+netlists of this RTL are fixed with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 18 46
+
+   * - level
+     - die (um)
+     - die area (um2)
+     - targets as built
+   * - ``cte_lane``
+     - 1701.12 x 1065.96
+     - 1,813,326
+     - 1.60:1 (at most 2:1), 52.5% starting utilization (53%)
+   * - ``cte_top``
+     - 3642.72 x 2801.92
+     - 10,206,610
+     - 1.300:1, channels 49.92 and 50.00 um (at most 50), north strip 360 um, south strip
+       260 um, lane keep-out 10 um
+
+After the freeze an RTL change needs a reason from a report, a review or a failing test,
+and its commit names that reason. The outlines stay as they are. The floorplan check
+(``scripts/check_floorplan.tcl``) holds the placed levels to the utilization, aspect,
+channel and strip figures above.

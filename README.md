@@ -35,8 +35,8 @@ clock insertion and idle power have only estimates.
 | column-read latency | at most 7 cycles | 4 | 0820c82, same run | met |
 | clock insertion, pin to any flop or SRAM, derated | 5.1 ns | lane tree 2.02 ns mean, 2.156 ns latest; both levels 7.14 ns with the first top tree | 28d05dc lane sign-off; fecc016 `runs/flat_timing.rst` | open at the top |
 | idle standard-cell power | at most 15% of sustained | 8.5% (top tree built, lanes placed, no parasitics: estimate) | 7b2028a, `runs/checks.rst` | open until final netlists |
-| lane outline | at most 2:1, 53% starting utilization | 1701.12 x 1065.96 um die (1.60:1), 52.5% | be3211b, lane placement | met, not yet frozen |
-| top outline | 1.3:1, channels at most 50 um | 3620.16 x 2784.60 um, 1.300:1, channels 49.9 to 50.0 um | 141bb58, `runs/check_floorplan.rst` | met, not yet frozen |
+| lane outline | at most 2:1, 53% starting utilization | 1701.12 x 1065.96 um die (1,813,326 um2), 1.60:1, 52.5% | 900ecf4 RTL, be3211b flow, `scripts/check_floorplan.tcl` on the lane's floorplan | met, frozen |
+| top outline | 1.3:1, channels at most 50 um | 3642.72 x 2801.92 um die (10,206,610 um2), 1.300:1, channels 49.92 and 50.00 um, strips 360 um north and 260 um south | 4c99e18, `scripts/check_floorplan.tcl` on the placed top (`runs/cte_top_place.rst`) | met, frozen |
 | strip routing | no overflow | 0 on every layer after the clock tree, north strip widened to 320 um | 141bb58, top global route (`runs/cte_top_place.rst`) | met (planned-tree lane views: estimate) |
 | static IR drop | 1.5% a level | lane 0.062% (VDD), 0.045% (VSS) | 28d05dc, lane sign-off | met at the lane |
 | lane DRC, LVS, antennas | clean | 0, clean, 0 | 28d05dc, lane sign-off | met |
@@ -46,6 +46,21 @@ clock insertion and idle power have only estimates.
 | mutants | 85% all, 70% control | lane 100% / 85%, top 93.3% / 100% | a22019d, `runs/mutants.rst` | met |
 
 Open items with their figures stand in `signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen at commit 900ecf4. The outlines of both levels are derived from its
+synthesized area in `doc/plan.rst` (sections Sizes, Lane floorplan and Top floorplan) and
+are fixed with it. After the freeze, an RTL change needs a reason from a report, a review or
+a failing test, and its commit names that reason.
+
+| level | die | die area | derived from |
+|---|---|---|---|
+| `cte_lane` | 1701.12 x 1065.96 um | 1,813,326 um2 | 343,219 um2 of cells after scan replacement at 53% of the placeable area, a corridor of 0.54 um a pin, the core rounded up to whole rows (52.5%) |
+| `cte_top` | 3642.72 x 2801.92 um | 10,206,610 um2 | two lane rows, a 50 um channel, a 360 um north strip and a 260 um south strip, the width at 1.3:1 |
+
+The north strip is wider than its bus cut needs (260 um), because its own logic and clock
+tree overflowed Metal3 at 260 and 320 um (`runs/cte_top_place.rst`).
 
 ## Tools
 
