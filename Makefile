@@ -13,8 +13,8 @@ SIGNOFF_CORES ?= 4
 help:
 	@echo "make test             checks run by CI"
 	@echo "make bench            bench runs on the RTL through signoff, both levels"
-	@echo "make lane-place       lane through detailed placement (also top-place, top-grt)"
-	@echo "make signoff          the lane to GDS and its sign-off, the top to global route, and the project's own checks"
+	@echo "make lane-place       lane through detailed placement (also top-place, top-cts, top-grt, top-final)"
+	@echo "make signoff          both levels to GDS, their sign-off runs and the project's own checks"
 
 # CI: the function checks of both levels and the lane flow side by side, then the
 # early constraint checks and the floorplan targets on what was placed
@@ -61,14 +61,15 @@ early-top:
 check-floorplan:
 	openroad -no_splash -exit scripts/check_floorplan.tcl
 
-# The long run, outside CI. The top is not yet taken past global route, so its
-# sign-off is not run here; every check below still runs when one before it fails.
+# The long run, outside CI: both levels to GDS, the lane's sign-off, the top's on the
+# lane's views, then the project's own checks. Every step runs when one before it fails.
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory lane-eco lane-abstract || status=1; \
 	$(SIGNOFF) run signoff/cte_lane.toml -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) --no-print-directory top-grt || status=1; \
-	for check in four-state scan-flush idle-power flat-timing clock-insertion check-floorplan; do \
+	$(MAKE) --no-print-directory top-eco || status=1; \
+	$(SIGNOFF) run signoff/cte_top.toml -j $(SIGNOFF_CORES) || status=1; \
+	for check in four-state scan-flush idle-power flat-timing budget-table clock-insertion check-floorplan; do \
 	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

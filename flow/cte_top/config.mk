@@ -14,6 +14,7 @@ export ADDITIONAL_LEFS = $(TOP_LANE_VIEWS)/cte_lane.lef
 export ADDITIONAL_LIBS = $(TOP_LANE_VIEWS)/cte_lane_slow.lib
 export ADDITIONAL_SLOW_LIBS = $(TOP_LANE_VIEWS)/cte_lane_slow.lib
 export ADDITIONAL_FAST_LIBS = $(TOP_LANE_VIEWS)/cte_lane_fast.lib
+TOP_LANE_GDS ?= $(PROJECT_ROOT)/build/cte_lane/eco/6_final.gds
 export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
@@ -48,6 +49,7 @@ export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/scan_replace.tcl
 export MAKE_TRACKS = $(COMMON_FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/pdn_post.tcl
 
 # Pins
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
@@ -64,15 +66,9 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 
-# Clock tree
-# Tree buffers stay off the lanes. CTS_ARGS replaces the stock arguments, so
-# the cluster size (the kit's fanout limit of 8) and buffer distance are repeated.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-  -distance_between_buffers 200 -obstruction_aware
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
-
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export SKIP_INCREMENTAL_REPAIR = 1
+
+include $(TOP_FLOW_DIR)/backend.mk

@@ -1,5 +1,125 @@
-# Port budgets follow the built tree, so the constraints are read again before repair
+# After the tree: the lanes' clock pins balanced, the top's flops balanced to
+# the lanes' flops, constraints on the built tree, then repair
 
+source $::env(TOP_FLOW_DIR)/clock_tree.tcl
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::lane_delay_count 0
+
+# Lane clock pins
+# The trunk is symmetric, so only a lane more than TOP_LANE_TOLERANCE_NS early
+# gets delay cells. Legalizing them lengthens their wires, so a second round
+# takes up what the first one left.
+set lane_pins [top_lane_clock_pins]
+foreach round {1 2} {
+  set latest [lindex [lane_arrival_range $lane_pins slow] 1]
+  foreach pin $lane_pins {
+    set gap [expr {$latest - [lane_clock_arrival $pin slow]}]
+    if {$gap > $::env(TOP_LANE_TOLERANCE_NS)} {
+      top_delay_entry [get_pins ${::top_lane_buffer}_[get_name [get_cells -of_objects $pin]]/A] $gap
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+lassign [lane_arrival_range $lane_pins slow] lanes_earliest lanes_latest
+set lane_latency [top_lane_latency]
+set target [expr {($lanes_earliest + $lanes_latest) / 2.0 + $lane_latency}]
+utl::info FLW 984 [format "lane clock pins %.3f to %.3f ns, lane tree %.3f ns: the top's flops at %.3f ns at slow" \
+                     $lanes_earliest $lanes_latest $lane_latency $target]
+
+# Late branches
+# A gate whose registers come in more than TOP_TRIM_NS after the target (a
+# wide tree, such as the bin stage's) leaves the strip's gate tree and takes
+# its clock from a buffer of its own on the strip's node, ahead of the entry.
+set branches [top_branches]
+set promoted 0
+dict for {branch sinks} $branches {
+  set pin [get_pins $branch]
+  if {[llength $sinks] == 0 || [string match "${::top_free}_*" $branch]} {
+    continue
+  }
+  if {[top_middle $sinks] - $target > $::env(TOP_TRIM_NS)} {
+    set node [[ord::get_db_block] findNet [dict get $::top_node_nets [top_strip_of_pin $pin]]]
+    set early_net [lane_place_buffer clock_early_[incr promoted] $::lane_branch_buffer $node {*}[lane_pin_centre [list $pin]]]
+    lane_move_pins [list $pin] $early_net
+  }
+}
+if {$promoted > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+utl::info FLW 986 "$promoted late gates moved ahead of the strip's entry"
+
+# Each strip's branches to the target
+# The strip's entry gets the delay that brings its median branch to the
+# target. Branches more than TOP_TRIM_NS early then get delay cells of their
+# own, in two rounds as above.
+foreach round {1 2} {
+  foreach strip {north south} {
+    set entry [get_pins -quiet ${::top_entry}_$strip/A]
+    if {$entry eq ""} {
+      continue
+    }
+    set strip_branches {}
+    dict for {branch sinks} $branches {
+      if {[top_strip_of_pin [get_pins $branch]] eq $strip && [llength $sinks] > 0} {
+        dict set strip_branches $branch [top_middle $sinks]
+      }
+    }
+    set middles [lsort -real [dict values $strip_branches]]
+    set common [expr {$target - [lindex $middles [expr {[llength $middles] / 2}]]}]
+    if {$common > $::env(TOP_TRIM_NS)} {
+      top_delay_entry $entry $common
+    }
+    set trimmed 0
+    set late 0
+    dict for {branch middle} $strip_branches {
+      set gap [expr {$target - [top_middle [dict get $branches $branch]]}]
+      if {$gap > $::env(TOP_TRIM_NS)} {
+        incr trimmed [top_delay_entry [get_pins $branch] $gap]
+      } elseif {$gap < -$::env(TOP_TRIM_NS)} {
+        incr late
+      }
+    }
+    utl::info FLW 985 "round $round, $strip strip: [dict size $strip_branches] branches, $trimmed delay cells to trim them, $late later than the target"
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Clock pins left on a long wire get a buffer of their own beside them
+set slow_pins {}
+foreach pin [lane_flop_clock_pins] {
+  if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $::lane_clock_slew_limit} {
+    lappend slow_pins $pin
+  }
+}
+foreach pin $slow_pins {
+  set input_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  set leaf_net [lane_place_buffer clock_leaf_[incr ::lane_delay_count] sg13g2_buf_4 $input_net \
+                  {*}[lane_pin_centre [list $pin]]]
+  lane_move_pins [list $pin] $leaf_net
+}
+utl::info FLW 987 "[llength $slow_pins] clock pins over [expr {$::lane_clock_slew_limit * 1000}] ps at slow got a buffer"
+detailed_placement
+estimate_parasitics -placement
+utl::info FLW 988 [format "lane clock pins %.3f to %.3f ns at slow" {*}[lane_arrival_range $lane_pins slow]]
+foreach strip {north south} {
+  set sinks {}
+  dict for {branch branch_sinks} $branches {
+    if {[top_strip_of_pin [get_pins $branch]] eq $strip} {
+      lappend sinks {*}$branch_sinks
+    }
+  }
+  if {[llength $sinks] > 0} {
+    utl::info FLW 988 [format "%s strip: %d flops %.3f to %.3f ns at slow" $strip [llength $sinks] \
+                         {*}[lane_arrival_range $sinks slow]]
+  }
+}
+
+# Port budgets follow the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement

@@ -6,6 +6,7 @@ TOP_FLOW := flow/cte_top
 TOP_BUILD := $(CURDIR)/build/cte_top
 TOP_RESULTS := $(TOP_BUILD)/results
 TOP_REPORTS := $(TOP_BUILD)/reports
+TOP_ECO := $(TOP_BUILD)/eco
 
 # ORFS for the top: every run uses 4 threads and writes under build/cte_top.
 # TOP_LANE_VIEWS points at another lane abstract, for example an interim one.
@@ -18,17 +19,22 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 top_run = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 
 TOP_VIEWS := $(or $(TOP_LANE_VIEWS),build/cte_lane/abstract)
+TOP_LANE_GDS ?= build/cte_lane/eco/6_final.gds
 TOP_LANE := $(TOP_VIEWS)/cte_lane.lef $(TOP_VIEWS)/cte_lane_slow.lib $(TOP_VIEWS)/cte_lane_fast.lib
 TOP_RTL := $(sort $(wildcard rtl/cte_top*.sv)) rtl/cte_sync.sv rtl/cte_reset_sync.sv rtl/cte_clock_gate.sv
 TOP_SDCS := constraints/cte_top_func.sdc constraints/cte_top_shift.sdc $(TOP_FLOW)/cte_top.sdc
 TOP_COMMON := flow/common/checks.tcl flow/common/scan.tcl flow/common/make_tracks.tcl
 
-.PHONY: top-synth top-floorplan top-place top-grt top-cells
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-cells
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb $(TOP_REPORTS)/place_slow.rpt $(TOP_REPORTS)/place_fast.rpt $(TOP_BUILD)/cte_top_placed.png
+top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.gds
+top-eco: $(TOP_ECO)/6_final.gds $(TOP_BUILD)/cte_top_routed.png
 
 # Synthesis with the lanes as black boxes, then every SDC name checked
 $(TOP_RESULTS)/1_synth.odb: $(TOP_RTL) $(TOP_SDCS) $(TOP_LANE) $(TOP_FLOW)/config.mk $(TOP_FLOW)/sdc_check.tcl
@@ -40,7 +46,7 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_RTL) $(TOP_SDCS) $(TOP_LANE) $(TOP_FLOW)/confi
 
 # Floorplan: outline, lanes, scan flops, grid
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_COMMON) $(TOP_FLOW)/fastroute.tcl \
-    $(TOP_FLOW)/outline.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/scan_replace.tcl $(TOP_FLOW)/pdn.tcl
+    $(TOP_FLOW)/outline.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/scan_replace.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/pdn_post.tcl
 	$(TOP_ORFS) do-floorplan
 
 # Pins, global placement, scan chains, repair, detailed placement
@@ -55,13 +61,43 @@ $(TOP_REPORTS)/place_%.rpt: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/report_place.
 $(TOP_BUILD)/cte_top_placed.png: $(TOP_RESULTS)/3_place.odb flow/common/save_image.tcl flow/common/layout_image.py
 	LANE_IMAGE=$@ LANE_ODB=$< $(call top_run,flow/common/save_image.tcl,3_8_image)
 
-# Clock tree and global route, then the overflow of each strip. The report is
-# written when the route fails on congestion too, and the target fails then.
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/strip_overflow.tcl
-	rm -f $(TOP_REPORTS)/congestion*.rpt
+# Own clock structure, the tree builder on the strips' branches, balancing and repair
+TOP_CTS_SCRIPTS := $(TOP_FLOW)/backend.mk $(TOP_FLOW)/cts_pre.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_tree.tcl flow/cte_lane/clock_tree.tcl
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_SCRIPTS)
 	$(TOP_ORFS) do-cts
+
+# Global route, then the overflow of each strip. The report is
+# written when the route fails on congestion too, and the target fails then.
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/strip_overflow.tcl $(TOP_FLOW)/backend.mk \
+    $(TOP_FLOW)/grt_pre.tcl $(TOP_FLOW)/fastroute.tcl
+	rm -f $(TOP_REPORTS)/congestion*.rpt
 	$(TOP_ORFS) do-5_1_grt || { TOP_ROUTE_FAILED=1 $(call top_run,$(TOP_FLOW)/strip_overflow.tcl,5_2_strips); exit 1; }
 	$(call top_run,$(TOP_FLOW)/strip_overflow.tcl,5_2_strips)
+
+# Detailed route and fill cells, on 8 threads
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) NUM_CORES=8 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, netlist, parasitics and GDS with the lane's layout merged
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_LANE_GDS)
+	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.gds
+
+# ECO on the routed database for the last misses, written under eco/ as a
+# fill-stage database, then the final report and GDS from it
+$(TOP_ECO)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(TOP_FLOW)/eco.tcl
+	rm -rf $(TOP_ECO)
+	mkdir -p $(TOP_ECO)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/5_route.sdc $(TOP_ECO)/
+	$(TOP_ORFS) RESULTS_DIR=$(TOP_ECO) run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_9_eco
+	$(TOP_ORFS) RESULTS_DIR=$(TOP_ECO) do-6_final.sdc do-6_report do-gds
+
+$(TOP_ECO)/6_final.odb: $(TOP_ECO)/6_final.gds
+
+$(TOP_BUILD)/cte_top_routed.png: $(TOP_ECO)/6_final.gds flow/common/save_image.tcl flow/common/layout_image.py
+	LANE_IMAGE=$@ LANE_ODB=$(TOP_ECO)/6_final.odb $(call top_run,flow/common/save_image.tcl,6_8_image)
+	test -s $@
 
 # Logic cells of the last synthesis, without buffers and ties
 top-cells:
