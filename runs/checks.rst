@@ -1,64 +1,101 @@
-Project checks: first runs
-==========================
+Project checks on the final netlists
+====================================
 
-Three checks stand beside sign-off: a four-state reset simulation of the RTL, a scan flush
-through every chain of the netlists, and the idle power of the top against its workload.
-They are the make targets ``four-state``, ``scan-flush`` and ``idle-power``, and
-``check-bad-inputs`` runs each of them once on a bad input, where it must fail with the line
-shown below. The netlists are the final ones where they exist and the placed ones until then.
-These first runs used the placed netlists of both levels (``3_place.odb``), written to
-Verilog by ``scripts/write_netlist.tcl``.
+Three checks stand beside sign-off: a four-state reset simulation, a scan flush through
+every chain, and the idle power of the top against its workload. They are the make targets
+``four-state``, ``scan-flush`` and ``idle-power``, and ``check-bad-inputs`` runs each of
+them once on a bad input, where it must fail with the line shown below.
 
-Four-state reset
-----------------
+Inputs
+------
 
-``scripts/four_state.sh`` builds ``cte_top`` in Icarus Verilog 13 with a harness of its own,
-``scripts/four_state_tb.sv``. The SRAMs use the kit's functional model and the clock gates
-use the kit's cell model with its UDPs, both of which Icarus runs as they are. Every input
-is held at a known value, and both resets are asserted together for exactly their minimum
-lengths (200 ns, that is 20 ``clk`` and 10 ``pclk`` cycles). The harness then runs 400
-``clk`` cycles with two APB reads, and samples the control outputs on every falling edge of
-either clock from the release on. A control output that is X or Z in any sample fails the
-check. Data outputs are only reported, since they may be unknown until their first valid beat.
+Each check writes its own Verilog netlists from the databases with
+``scripts/write_netlist.tcl``, leaving out the filler cells, which have no pins and no
+power. The databases are chosen in ``scripts/rules.mk`` and can be given as
+``CHECK_LANE_ODB`` and ``CHECK_TOP_ODB``.
 
 .. list-table::
    :header-rows: 1
 
-   * - outputs
-     - result
-   * - ``rfft_ready``, ``col_valid``, ``det_valid``, ``apb_pready``, ``apb_pslverr``,
-       ``apb_irq``, and ``in_ready``, ``out_valid``, ``mag_valid``, ``ctl_busy``,
-       ``ctl_done`` of each lane (26 in all)
-     - known in all 615 samples, PASS
-   * - ``col_data``, ``det_mag``, ``det_floor``, the lanes' ``out_data`` and ``mag_data``
-     - unknown in every bit (no valid beat in the run)
-   * - ``det_range``, ``det_doppler``, ``apb_prdata``, ``scan_out``
-     - known
+   * - level
+     - database
+     - parasitics for idle power
+   * - lane
+     - the ECO's ``build/cte_lane/eco/6_final.odb``, else the routed ``6_final.odb``, else
+       ``3_place.odb``
+     - ``6_final.spef`` beside the final database
+   * - top
+     - the newest of ``6_final.odb``, ``4_cts.odb`` and ``3_place.odb`` in
+       ``build/cte_top/results``, so that a rerun of placement is not hidden behind an older
+       tree
+     - ``6_final.spef`` beside the final database, none before it
 
-The check takes under a second.
+The lane's ``6_final.spef`` is the typical-corner extraction of the ECO database. Apart from
+its header it is the same file as the ``typ_1p20V_25C.spef`` that sign-off extracted from
+that database. The top was being built while these runs were made, so we copied each of its
+databases (and the final one's ``6_final.spef``) to ``build/checks/inputs`` once its time
+stamp had stopped moving, and ran the checks on the copy. The top's databases are named below
+by the time their files were written on 24 December 2026. The last rows in each table are of
+the top's ``6_final.odb`` of 07:04, which was unchanged for more than 10 minutes before the
+runs. It was routed from a later placement and clock tree than the final database of 06:23.
+
+Four-state reset
+----------------
+
+``scripts/four_state.sh`` builds ``cte_top`` in Icarus Verilog 13 with its own harness,
+``scripts/four_state_tb.sv``, once on the RTL and once on the netlists (the top's netlist
+with the lane's in its four instances). On the RTL the clock gates use the kit's cell model.
+On the netlists every cell uses a model that Yosys writes from the typical Liberty file, and
+the clock gates use ``scripts/scan_cells.v``. The kit's own cell models are not used there,
+because their flops are UDPs, and in Icarus a flop behind more zero-delay tree buffers then
+sees its neighbour's new value. The Liberty models update their state by nonblocking
+assignment and have no such race. The SRAMs use the kit's functional model in both runs.
+
+Every input is held at a known value, and both resets are asserted together for exactly
+their minimum lengths (200 ns, that is 20 ``clk`` and 10 ``pclk`` cycles). The harness then
+runs 400 ``clk`` cycles with two APB reads and samples the control outputs on every falling
+edge of either clock from the release on. A control output that is X or Z in any sample
+fails the check. The 26 control outputs are ``rfft_ready``, ``col_valid``, ``det_valid``,
+``apb_pready``, ``apb_pslverr`` and ``apb_irq``, and ``in_ready``, ``out_valid``,
+``mag_valid``, ``ctl_busy`` and ``ctl_done`` of each lane. Data outputs are only reported,
+since they may be unknown until their first valid beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - control outputs
+     - data outputs unknown
+     - time
+   * - RTL
+     - known in all 615 samples, PASS
+     - ``col_data``, ``det_mag``, ``det_floor``, lane ``out_data`` and ``mag_data``
+     - 1 s
+   * - top final (07:04), lane final (ECO)
+     - known in all 615 samples, PASS
+     - as on the RTL, and 19 of the 21 ``scan_out`` bits
+     - 23 s
+
+On the netlists ``scan_out`` follows the last flop of each chain, and most of those flops
+have no reset. The top's placed (05:18), clock-tree (05:46) and first final (06:23) netlists
+passed in the same way, in 27, 29 and 27 s.
 
 Scan flush
 ----------
 
 ``scripts/scan_flush.sh`` simulates the lane netlist alone, and the top netlist with the
-lane netlist in its four instances. We use Verilator with cell models that Yosys writes from
-the typical Liberty file (``scripts/cell_models.py``) and our own model of the clock gates,
-which Yosys leaves out (``scripts/scan_cells.v``). In Verilator every flop takes its input
-from the values before the clock edge, however many tree buffers of zero delay stand in
-front of it. The kit's own models in Icarus are known to lose bits behind a clock tree,
-because a flop behind more buffers then sees its neighbour's new value.
+lane netlist in its four instances, in Verilator with the same Liberty cell models and
+``scripts/scan_cells.v``. In Verilator every flop takes its input from the values before the
+clock edge, however many tree buffers of zero delay stand in front of it.
 
-The length of each chain comes from the netlist. ``scripts/scan_chains.py`` traces every
-``scan_out`` bit back through buffers, inverters and scan flops to a ``scan_in`` bit, and at
-the top through each lane's chain in the lane netlist. A chain that ends on the wrong input,
-passes through other logic or holds no flop fails the check. The traced lengths agree with
-the chain report of the flow (FLW-0913).
-
-The harness (``scripts/scan_flush_tb.sv``) starts from a random state with ``scan_en`` and
-``test_mode`` high and both clocks at 40 ns. Each chain is fed ``0011`` repeated, with a
-marker at bit 40 (``1111``, the chain number in eight bits, ``1111``). After exactly the
-traced length, 96 bits must come out as they went in, and the whole pattern must not appear
-at any shorter latency.
+``scripts/scan_chains.py`` traces every ``scan_out`` bit back through buffers, inverters and
+scan flops to a ``scan_in`` bit, and at the top through each lane's chain in the lane
+netlist. A chain that ends on the wrong input, passes through other logic or holds no flop
+fails the check. The harness (``scripts/scan_flush_tb.sv``) starts from a random state with
+``scan_en`` and ``test_mode`` high and both clocks at 40 ns. Each chain is fed ``0011``
+repeated, with a marker at bit 40 (``1111``, the chain number in eight bits, ``1111``).
+After exactly the traced length, 96 bits must come out as they went in, and the whole
+pattern must not appear at any shorter latency.
 
 .. list-table::
    :header-rows: 1
@@ -68,80 +105,97 @@ at any shorter latency.
      - flops
      - result
      - time
-   * - lane, placed
+   * - lane final (ECO)
      - 4 (664, 665, 664, 665)
      - 2,658
      - PASS
      - 21 s
-   * - top and lane, placed
+   * - top final (07:04), lane final (ECO)
      - 21 (16 through the lanes, 1176, 1177, 1177, 1177 on ``clk``, 106 on ``pclk``)
      - 15,445
      - PASS
-     - 99 s
-   * - top after clock tree synthesis (``4_cts.odb``), lane placed
-     - 21, as above
-     - 15,445
-     - PASS
-     - 80 s
+     - 96 s
 
-The last row shows that the flush passes behind the top's clock tree.
+The ECO put buffers between the lane's scan ports and its first and last flops. The trace
+passes through them, and the chain lengths are those of the placed lane. The top's placed,
+clock-tree and first final netlists passed with the same chains (105, 116 and 99 s).
+``make scan-flush`` runs both levels in about 2 minutes.
 
 Idle power
 ----------
 
-``scripts/idle_power.sh`` runs the testbench on the netlists in Verilator, built with the
-same cell models, and ``scripts/idle_power_dump.sv`` around it dumps SAIF of ``tb.dut``. The
-bench itself writes no file. A plain run of ``+test=idle`` and of ``+test=workload`` must
-print BENCH PASS and gives the windows from its FIGURE lines (``idle_start_ns`` to
-``idle_end_ns``, ``load_start_ns`` to ``load_end_ns``). Verilator counts a SAIF from time 0
-even when the dump starts later, so each window is taken as the difference of two dumps
-from time 0, one to each end of the window (``scripts/saif_window.py``). OpenSTA then reads
-the typical Liberty files, both netlists linked flat and each window's activity, and
-reports power by group (``scripts/idle_power.tcl``). Standard-cell power is the total less
-the SRAM macros, which are reported apart. At least 95% of the pins must have activity,
-and the idle figure must be at most 15% of the workload figure. There are no
-parasitics yet, so wires add nothing to the switching power.
+``scripts/idle_power.sh`` runs the testbench on the netlists in Verilator, and
+``scripts/idle_power_dump.sv`` around it dumps SAIF of ``tb.dut``. A plain run of
+``+test=idle`` and of ``+test=workload`` must print BENCH PASS, and gives the windows from
+its FIGURE lines (``idle_start_ns`` to ``idle_end_ns``, ``load_start_ns`` to
+``load_end_ns``). Verilator counts a SAIF from time 0 even when the dump starts later, so
+each window is taken as the difference of two dumps from time 0
+(``scripts/saif_window.py``). OpenSTA then reads the typical Liberty files, both netlists
+linked flat, the parasitics that exist (the lane's file once for each instance) and each
+window's activity, and reports power by group (``scripts/idle_power.tcl``). Standard-cell
+power is the total less the SRAM macros, which are reported apart. At least 95% of the pins
+must have activity, at least 95% of the drivers in every scope that was given parasitics
+must be fully annotated, and the idle figure must be at most 15% of the workload figure.
+
+On the final netlists 98.5% of the drivers in each lane and 99.9% of the top's are fully
+annotated. The rest drive nothing: the clock trees' dummy loads, the SRAMs' unused
+``A_DOUT`` pins and the top's unread input bits (``apb_paddr[1:0]``, ``apb_pwdata[31:16]``).
+Before the top had parasitics, the lanes' output drivers were also counted as partly
+annotated (97.7%), because their nets go on into the top.
 
 .. list-table::
    :header-rows: 1
 
-   * - netlists
-     - window
-     - standard cells (mW)
+   * - netlists and parasitics
+     - idle (mW)
      - of which clock cells (mW)
-     - SRAM macros (mW)
-   * - placed
-     - idle, 3,645 to 33,645 ns
-     - 1.974
-     - 0.142
-     - 0.010
-   * - placed
-     - workload, 10,885 to 46,725 ns
-     - 92.621
-     - 3.094
-     - 148.127
-   * - top after clock tree synthesis, lane placed
-     - idle
-     - 9.583
-     - 7.750
-     - 0.010
-   * - top after clock tree synthesis, lane placed
-     - workload
-     - 113.154
-     - 20.638
-     - 148.127
+     - workload (mW)
+     - of which clock cells (mW)
+     - idle share
+     - time
+   * - top placed (05:18), no parasitics; lane final (ECO) with its SPEF
+     - 4.795
+     - 2.961
+     - 190.079
+     - 57.840
+     - 2.5%, PASS
+     - 386 s
+   * - top after clock tree (05:46), no parasitics; lane final (ECO) with its SPEF
+     - 7.316
+     - 5.482
+     - 204.499
+     - 70.129
+     - 3.6%, PASS
+     - 349 s
+   * - top final (06:23, routed from the tree above) with its SPEF; lane final (ECO) with
+       its SPEF
+     - 8.843
+     - 7.009
+     - 238.964
+     - 75.248
+     - 3.7%, PASS
+     - 372 s
+   * - top final (07:04) with its SPEF; lane final (ECO) with its SPEF
+     - 8.431
+     - 6.597
+     - 237.642
+     - 74.888
+     - 3.5%, PASS
+     - 313 s
 
-On the placed netlists idle power is 2.1% of the workload's, a PASS. The placed netlists
-have no clock tree, though, and the tree is most of idle power. With the top's tree alone
-the ratio is already 8.5%. About 7.1 mW of the idle figure is in the tree's ``sg13g2_buf_16``
-cells, 2.2 mW in its 1,313 buffers and 4.9 mW in the 286 delay buffers that balance its
-latency, and all of them run on the free clock. The lanes' trees and the wires will raise
-the ratio further, so the final figure should be watched closely.
+The idle window runs from 3,645 to 33,645 ns of the idle run and the workload window from
+10,885 to 46,725 ns of the workload run. The SRAM macros take 0.010 mW idle and 148.127 mW
+under load, and are not judged. On the last final netlists each lane takes 1.01 mW of the
+idle figure, almost all of it in the part of its clock tree that stays on the free clock, and
+the top's own cells take the other 4.39 mW, most of it in the top's tree. Under load each
+lane's cells take about 42 mW and the top's about 68 mW. From the clock tree of 05:46 to the
+final database routed from it, routing, its repairs and the top's wires raised the idle
+figure by 1.5 mW and the workload's by 34 mW, so the share grew only from 3.6% to 3.7%.
 
-The first run takes about 5 minutes, 3.5 of them for the Verilator build. The build is
-kept while the netlists are unchanged, and a run then takes under 2 minutes. The bench is
-built with ``CTE_CORDIC_ITERATIONS`` set to the lane RTL's default (8, or
-``CORDIC_ITERATIONS`` when given), since the netlists do not carry it.
+A run takes 5 to 6.5 minutes, 3 to 3.7 of them for the Verilator build. The build is kept while
+the netlists are unchanged. The bench is built with ``CTE_CORDIC_ITERATIONS`` set to the
+lane RTL's default (8, or ``CORDIC_ITERATIONS`` when given), since the netlists do not
+carry it.
 
 Bad inputs
 ----------
@@ -152,25 +206,44 @@ Bad inputs
    * - check
      - bad input
      - line printed
-   * - four-state
+   * - four-state, RTL
      - ``tests/cases/four_state_lost_reset.patch``: ``col_valid`` loses its reset in a copy of
        ``cte_top_column.sv``
-     - ``FOUR-STATE FAIL: 1 of 26 control outputs unknown after reset``, after
-       ``unknown col_valid = x at 210.0 ns (clk)``
+     - ``unknown col_valid = x at 210.0 ns (clk)``, then ``FOUR-STATE FAIL: 1 of 26 control
+       outputs unknown after reset``
+   * - four-state, netlists
+     - ``tests/cases/four_state_lane_done_unreset.sed``: the reset pin of the lane's
+       ``ctl_done`` flop tied high
+     - ``unknown u_lane0.ctl_done = x at 210.0 ns (clk)`` and the same for the other three
+       lanes, then ``FOUR-STATE FAIL: 4 of 26 control outputs unknown after reset``
    * - scan flush
      - ``tests/cases/scan_flush_swapped_inputs.sed``: the lane's ``scan_in[0]`` and
-       ``scan_in[1]`` pins swapped
+       ``scan_in[1]`` swapped at every connection
      - ``chain 0: starts at scan_in[1], expected scan_in[0]`` from the trace, then
        ``SCAN-FLUSH FAIL: 2 of 4 chains``
    * - scan flush
-     - ``tests/cases/scan_flush_enable_low.sed``: the first flop of lane chain 2 with its
-       scan enable tied low, which the trace cannot see
-     - ``chain 2: FAIL, 664 flops traced, pattern out after -1 cycles, 49 of 96 bits wrong``,
-       then ``SCAN-FLUSH FAIL: 1 of 4 chains``
+     - ``tests/cases/scan_flush_enable_low.sed``: the scan enable of the lane's ``ctl_done``
+       flop tied low, which the trace cannot see
+     - ``chain 0: FAIL, 664 flops traced, pattern out after -1 cycles, 48 of 96 bits
+       wrong``, then ``SCAN-FLUSH FAIL: 1 of 4 chains``
    * - idle power
      - the workload window's SAIF given as the idle activity (``--idle-saif``)
-     - ``IDLE-POWER FAIL: idle 92.621 mW is 100.0% of the workload's 92.621 mW``
+     - ``IDLE-POWER FAIL: idle 237.642 mW is 100.0% of the workload's 237.642 mW``
 
-A missing tool, file or netlist, a netlist line that the tracer cannot read, a run that
-does not pass and an activity file that OpenSTA cannot read all fail the checks as well.
-``check-bad-inputs`` takes about 70 seconds.
+The netlist cases are edits of the lane's final netlist. The scan enable case used to tie
+the first flop of chain 2, but in the ECO netlist ``scan_in[2]`` reaches that flop through a
+buffer, so the edit now names a flop instead. A missing tool, file or netlist, a netlist
+line that the tracer cannot read, a bench run that does not pass, parasitics older than
+their database and an activity or parasitics file that OpenSTA cannot read all fail the
+checks as well. ``check-bad-inputs`` takes about 2 minutes. On the final netlists of 06:23
+and of 07:04 every case failed with its line (125 s and 103 s).
+
+Still open
+----------
+
+The last rows are on the final netlists of both levels, the lane's ECO and the top's routed
+database of 07:04, each with the parasitics extracted beside it. The rows of the top's
+placed and clock-tree databases are kept only to show how the idle share moved. Power is at
+the typical corner alone, and the SRAM models' power is not judged. A later
+``6_final.odb`` of the top will need the three checks again, and ``make`` then picks it by
+its time stamp.

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Idle standard-cell power of cte_top against the workload's, from the bench's own runs on the netlists
-# Usage: scripts/idle_power.sh [--idle-saif FILE] [--load-saif FILE] TOP_NETLIST LANE_NETLIST
+# Usage: scripts/idle_power.sh [--idle-saif FILE] [--load-saif FILE] [--top-spef FILE] [--lane-spef FILE]
+#                              TOP_NETLIST LANE_NETLIST
 # A netlist given as .odb is written to Verilog first. NAME=... keeps a run's files apart.
 set -euo pipefail
 
@@ -15,15 +16,19 @@ fail() {
 limit_pct=15
 idle_saif=""
 load_saif=""
+top_spef=""
+lane_spef=""
 while [ $# -gt 0 ]; do
   case $1 in
     --idle-saif) idle_saif=${2:?}; shift 2 ;;
     --load-saif) load_saif=${2:?}; shift 2 ;;
+    --top-spef) top_spef=${2:?}; shift 2 ;;
+    --lane-spef) lane_spef=${2:?}; shift 2 ;;
     -*) fail "unknown option $1" ;;
     *) break ;;
   esac
 done
-[ $# -eq 2 ] || fail "usage: idle_power.sh [--idle-saif FILE] [--load-saif FILE] TOP_NETLIST LANE_NETLIST"
+[ $# -eq 2 ] || fail "usage: idle_power.sh [--idle-saif FILE] [--load-saif FILE] [--top-spef FILE] [--lane-spef FILE] TOP_NETLIST LANE_NETLIST"
 for tool in openroad sta yosys verilator python3 sha256sum; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
@@ -35,10 +40,19 @@ sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram
 sram_liberty=$sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_typ_1p20V_25C.lib
 sram_models=("$sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
              "$sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v")
-for file in "$cells_liberty" "$sram_liberty" "${sram_models[@]}" tb/cte_tb.sv "$@" $idle_saif $load_saif; do
+for file in "$cells_liberty" "$sram_liberty" "${sram_models[@]}" tb/cte_tb.sv "$@" $idle_saif $load_saif $top_spef $lane_spef; do
   [ -f "$file" ] || fail "missing $file"
 done
 start=$(date +%s)
+
+# Parasitics must come from the database that gives the netlist, or a later extraction of it
+spefs=("$top_spef" "$lane_spef")
+inputs=("$@")
+for index in 0 1; do
+  if [ -n "${spefs[$index]}" ] && [[ ${inputs[$index]} == *.odb ]] && [ "${spefs[$index]}" -ot "${inputs[$index]}" ]; then
+    fail "${spefs[$index]} is older than ${inputs[$index]}"
+  fi
+done
 
 # Netlists, from the database where one is given
 netlists=()
@@ -132,16 +146,47 @@ if [ -z "$load_saif" ]; then
 fi
 echo "activity: idle $idle_saif, load $load_saif"
 
+echo "parasitics: top ${top_spef:-none}, lane ${lane_spef:-none}"
+
 # Power at the typical corner, with the lanes' cells in the flat top
 POWER_LIBERTY="$cells_liberty $sram_liberty" POWER_NETLISTS="${netlists[*]}" POWER_OUT=$out \
   POWER_SCOPE=idle_power_dump/tb/dut POWER_ACTIVITY="idle $idle_saif load $load_saif" \
+  POWER_TOP_SPEF=$top_spef POWER_LANE_SPEF=$lane_spef \
   sta -no_init -no_splash -exit scripts/idle_power.tcl > "$out/sta.log" 2>&1 ||
   { tail -5 "$out/sta.log"; fail "OpenSTA failed, see $out/sta.log"; }
 
-verdict=$(OUT=$out LIMIT=$limit_pct STAGES="${stages[*]}" python3 - <<'EOF'
+verdict=$(OUT=$out LIMIT=$limit_pct STAGES="${stages[*]}" TOP_SPEF=$top_spef LANE_SPEF=$lane_spef python3 - 2>&1 <<'EOF'
 import json, os, re
 out = os.environ["OUT"]
 limit = float(os.environ["LIMIT"])
+
+# Drivers with parasitics, by scope. The lanes' port nets stay partly unannotated until the
+# top has its own parasitics, and clock-tree dummy loads and unused SRAM outputs drive nothing.
+drivers = dict((scope, int(count)) for scope, count in
+               (line.split() for line in open(f"{out}/drivers.txt") if line.strip()))
+missing = dict.fromkeys(drivers, 0)
+section = None
+for line in open(f"{out}/parasitics.txt"):
+    if line.startswith("Found"):
+        section = "partial" if "partially" in line else "none"
+        continue
+    if section is None or not line.startswith(" ") or line.startswith("  "):
+        continue
+    pin = line.strip()
+    scope = pin.split("/")[0]
+    missing[scope if scope in drivers and scope != "top" else "top"] += 1
+given = {"top": bool(os.environ["TOP_SPEF"])}
+given.update((scope, bool(os.environ["LANE_SPEF"])) for scope in drivers if scope != "top")
+for scope in sorted(drivers):
+    if not given[scope]:
+        print(f"parasitics {scope}: none read")
+        continue
+    share = 100.0 * (drivers[scope] - missing[scope]) / max(drivers[scope], 1)
+    print(f"parasitics {scope}: {drivers[scope] - missing[scope]} of {drivers[scope]} drivers "
+          f"fully annotated ({share:.1f}%)")
+    if share < 95.0:
+        raise SystemExit(f"IDLE-POWER FAIL: parasitics of {scope} cover only {share:.1f}% of its drivers")
+
 figures = {}
 for name in ("idle", "load"):
     text = open(f"{out}/{name}.annotation.txt").read()
@@ -170,7 +215,7 @@ ratio = 100.0 * figures["idle"][1] / figures["load"][1]
 result = "PASS" if ratio <= limit else "FAIL"
 print(f"IDLE-POWER {result}: idle {figures['idle'][1]:.3f} mW is {ratio:.1f}% of the workload's "
       f"{figures['load'][1]:.3f} mW (limit {limit:.0f}%, typical corner, {top} top and {lane} lane netlists, "
-      f"no parasitics)")
+      f"parasitics: {'top' if given['top'] else 'no top'}, {'lanes' if os.environ['LANE_SPEF'] else 'no lanes'})")
 EOF
 ) || true
 echo "$verdict"
