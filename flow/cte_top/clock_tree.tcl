@@ -58,6 +58,28 @@ proc top_strip_of_pin {pin} {
   return [top_strip_of [sta::sta_to_db_pin $pin]]
 }
 
+# Mean location of some database pins, in microns
+proc top_iterm_centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  set count [llength $iterms]
+  return [list [ord::dbu_to_microns [expr {$x / $count}]] \
+            [ord::dbu_to_microns [expr {$y / $count}]]]
+}
+
+# Move database pins to a net
+proc top_move_iterms {iterms net} {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
 # Lane clock-tree path from the lane's slow view: the latest arrival at the
 # lane's registers behind its clock pin, in ns. A view without it stops the run.
 proc top_lane_latency {} {

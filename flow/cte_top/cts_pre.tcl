@@ -51,16 +51,9 @@ foreach gate [lane_clock_gates] {
     set copy_net [odb::dbNet_create $block [$copy getName]_gclk]
     $copy_net setSigType CLOCK
     [$copy findITerm GCLK] connect $copy_net
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-      lassign [$iterm getAvgXY] found pin_x pin_y
-      set x [expr {$x + $pin_x}]
-      set y [expr {$y + $pin_y}]
-      $iterm disconnect
-      $iterm connect $copy_net
-    }
-    $copy setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+    lassign [top_iterm_centre $iterms] x y
+    top_move_iterms $iterms $copy_net
+    $copy setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $copy setPlacementStatus PLACED
     incr split
   }
@@ -164,22 +157,10 @@ set apb_feed(south) $apb_root
 set apb_feed(north) [top_trunk_line ${::top_apb}_trunk $apb_root [expr {$channel_x + 10.0}] $south_y $north_y $step]
 set apb_nets {}
 dict for {strip iterms} $apb_pins {
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set x [expr {$x + $pin_x}]
-    set y [expr {$y + $pin_y}]
-  }
-  set count [llength $iterms]
-  set net [lane_place_buffer ${::top_apb}_$strip $::lane_branch_buffer $apb_feed($strip) \
-             [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $net
-  }
+  set net [lane_place_buffer ${::top_apb}_$strip $::lane_branch_buffer $apb_feed($strip) {*}[top_iterm_centre $iterms]]
+  top_move_iterms $iterms $net
   lappend apb_nets [$net getName]
-  utl::info FLW 978 "$strip strip: $count registers on pclk"
+  utl::info FLW 978 "$strip strip: [llength $iterms] registers on pclk"
 }
 
 # The tree builder takes its arguments from CTS_ARGS after this hook, so the

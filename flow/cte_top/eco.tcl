@@ -1,10 +1,13 @@
 # ECO on the routed top
-# The routed top's last misses are mended here on its database: a scan output
-# left without a port buffer, and the few setup and hold endpoints that the
-# extracted wires moved. Only the nets whose pins change are routed again.
+# Sign-off of the routed top found the APB reset synchronizer's registers
+# clocked 1.2 ns before the other APB port registers, tree buffers over the
+# kit's fanout limit of 8, long scan-enable wires to the gate copies, a scan
+# output without a port buffer, and one hold miss. All are mended here on the
+# routed database, and only the nets whose pins change are routed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
+source $::env(TOP_FLOW_DIR)/clock_tree.tcl
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -13,12 +16,12 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {set iterm}]]
 }
 
-# Extracted wires
-# The flow's own extraction of the routed top, for both corners; the repair
-# margins below cover the step to sign-off's corner rules.
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
+# Wire estimates
+# The repairs read placement estimates: with the routed top's extracted
+# parasitics loaded, repair_design took every new net for a short one and
+# drove 0.5 pF wires from sg13g2_buf_1 (3 ns edges). The margins below cover
+# the step from the estimates to sign-off's extraction.
+estimate_parasitics -placement
 
 remove_fillers
 set masters_before {}
@@ -26,6 +29,56 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+
+# APB clock at the south edge
+# The two APB reset synchronizer registers hang on their own short branch at
+# the pin, so delay cells there bring them to the middle of the APB registers
+# in the north strip.
+set ::lane_delay_count 0
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(?:delay|leaf)_(\d+)$} [$inst getName] -> index]} {
+    set ::lane_delay_count [expr {max($::lane_delay_count, $index)}]
+  }
+}
+set ::lane_clock_port pclk
+set apb_pins {}
+foreach pin [all_registers -clock [get_clocks pclk] -clock_pins] {
+  dict lappend apb_pins [top_strip_of_pin $pin] $pin
+}
+set gap [expr {[top_middle [dict get $apb_pins north]] - [top_middle [dict get $apb_pins south]]}]
+if {$gap > $::env(TOP_LANE_TOLERANCE_NS)} {
+  top_delay_entry [get_pins ${::top_apb}_south/A] $gap
+}
+set ::lane_clock_port clk
+
+# Clock nets over the fanout limit
+# With few sinks the tree builder leaves one buffer driving all of them (up
+# to 32). Such a net's loads are split by location into groups of 8, each
+# behind a buffer of its own.
+set limit 8
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $iterm]
+    }
+  }
+  if {[llength $loads] <= $limit} {
+    continue
+  }
+  set loads [lmap item [lsort -integer -index 0 $loads] {lindex $item 1}]
+  for {set first 0} {$first < [llength $loads]} {incr first $limit} {
+    set group [lrange $loads $first [expr {$first + $limit - 1}]]
+    set group_net [lane_place_buffer clock_split_[incr split] $::lane_branch_buffer $net {*}[top_iterm_centre $group]]
+    top_move_iterms $group $group_net
+  }
+}
+utl::info FLW 996 "$split buffers to keep clock nets within a fanout of $limit"
 
 # Scan output buffers
 # A chain's last flop can drive its scan_out port straight from a net that
@@ -57,9 +110,13 @@ foreach port [$block getBTerms] {
 }
 utl::info FLW 994 "$added scan outputs got a port buffer"
 
+# Slew and capacitance
+# The gate copies hang on the scan-enable nets of their originals, up to
+# 2.5 mm away.
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
+
 # Setup and hold
-# The margins stand for the step from the flow's nominal extraction to
-# sign-off's maximum and minimum RC.
 repair_timing -setup -setup_margin 0.05 -match_cell_footprint -verbose
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
 
@@ -107,7 +164,7 @@ foreach net [$block getNets] {
 utl::info FLW 995 "$rerouted nets to route again"
 global_route -end_incremental
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -or_seed $::env(OR_SEED) \
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
                   -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 

@@ -89,7 +89,7 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.gds
 $(TOP_ECO)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(TOP_FLOW)/eco.tcl
 	rm -rf $(TOP_ECO)
 	mkdir -p $(TOP_ECO)
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/5_route.sdc $(TOP_ECO)/
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/5_route.sdc $(TOP_ECO)/
 	$(TOP_ORFS) RESULTS_DIR=$(TOP_ECO) run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_9_eco
 	$(TOP_ORFS) RESULTS_DIR=$(TOP_ECO) do-6_final.sdc do-6_report do-gds
 
