@@ -10,6 +10,11 @@ load_design 6_final.odb 6_final.sdc
 source $::env(TOP_FLOW_DIR)/clock_tree.tcl
 set_propagated_clock [all_clocks]
 
+# Grid straps over the lanes, for a database whose floorplan was built
+# before the floorplan hook cut them back; on a later one this finds none
+source $::env(TOP_FLOW_DIR)/grid_trim.tcl
+top_trim_grid
+
 set block [ord::get_db_block]
 set pins_before {}
 foreach net [$block getNets] {
@@ -169,7 +174,7 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
 detailed_route {*}$route_args
 
 # Rerouted nets can break antenna rules again
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
 }
