@@ -100,12 +100,13 @@ foreach port [$block getBTerms] {
   if {[llength $iterms] == 1 && $driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
+  # The port keeps its net, whose name Verilog shares with the port; the
+  # driver and the other loads move to a new net ahead of the buffer.
   set inst [odb::dbInst_create $block $master port_buffer_[regsub -all {\W} [$port getName] _]]
-  set port_net [odb::dbNet_create $block [$inst getName]_net]
-  $port disconnect
-  $port connect $port_net
-  [$inst findITerm A] connect $net
-  [$inst findITerm X] connect $port_net
+  set source_net [odb::dbNet_create $block [$inst getName]_source]
+  top_move_iterms $iterms $source_net
+  [$inst findITerm A] connect $source_net
+  [$inst findITerm X] connect $net
   set box [$port getBBox]
   set core [$block getCoreArea]
   set y [expr {[$box yMin] > [$core yMax] ? [$core yMax] - 4000 : [$core yMin] + 400}]
@@ -123,7 +124,12 @@ repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
 
 # Setup and hold
 repair_timing -setup -setup_margin 0.05 -match_cell_footprint -verbose
+# The APB scan input's hold miss at the fast corner came out 0.3 ns worse
+# after routing than the estimate showed, so pclk paths are repaired against
+# 0.3 ns more uncertainty than the SDC's, which is put back afterwards.
+set_clock_uncertainty -hold 0.9 [get_clocks pclk]
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
+set_clock_uncertainty -hold 0.6 [get_clocks pclk]
 
 # Only new and resized cells may move
 set held {}
