@@ -11,7 +11,10 @@ LANE_ECO := $(LANE_BUILD)/eco
 
 # ORFS for the lane: every run uses 4 threads and writes under build/cte_lane.
 # Stages from the clock tree on read backend.mk, which includes config.mk.
-LANE_ORFS_ARGS = --no-print-directory -C $(FLOW_HOME) NUM_CORES=4 \
+# ORFS stage targets named together have no order among themselves, so under
+# make -j they ran side by side (a copy of 3_5_place_dp.odb started before the
+# stage had written it); -j1 runs them in the order given.
+LANE_ORFS_ARGS = -j1 --no-print-directory -C $(FLOW_HOME) NUM_CORES=4 \
   WORK_HOME=$(LANE_BUILD) LOG_DIR=$(LANE_BUILD)/logs \
   REPORTS_DIR=$(LANE_REPORTS) OBJECTS_DIR=$(LANE_BUILD)/objects \
   $(if $(CORDIC_ITERATIONS),CORDIC_ITERATIONS=$(CORDIC_ITERATIONS)) \

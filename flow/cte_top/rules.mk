@@ -10,7 +10,8 @@ TOP_ECO := $(TOP_BUILD)/eco
 
 # ORFS for the top: every run uses 4 threads and writes under build/cte_top.
 # TOP_LANE_VIEWS points at another lane abstract, for example an interim one.
-TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# As for the lane, -j1 keeps stage targets named together in their order.
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/config.mk NUM_CORES=4 \
   WORK_HOME=$(TOP_BUILD) RESULTS_DIR=$(TOP_RESULTS) LOG_DIR=$(TOP_BUILD)/logs \
   REPORTS_DIR=$(TOP_REPORTS) OBJECTS_DIR=$(TOP_BUILD)/objects \
