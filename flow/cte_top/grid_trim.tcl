@@ -4,6 +4,18 @@
 # over a north lane, and drops a via there. The top never draws TopMetal1 over
 # a lane, where the lane's own supply pins are, so each such strap is cut back
 # to TopMetal1's spacing from the lane's edge and the vias on the cut part go.
+# Destroying a box moves others in the wire's list, so every change starts
+# from a fresh list, one box at a time.
+proc top_lane_overlap {box lanes} {
+  foreach lane $lanes {
+    if {[$box xMax] > [$lane xMin] && [$box xMin] < [$lane xMax] &&
+        [$box yMax] > [$lane yMin] && [$box yMin] < [$lane yMax]} {
+      return $lane
+    }
+  }
+  return ""
+}
+
 proc top_trim_grid {} {
   set block [ord::get_db_block]
   set layer [[[ord::get_db] getTech] findLayer TopMetal1]
@@ -17,56 +29,70 @@ proc top_trim_grid {} {
   set trimmed 0
   set removed 0
   foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
-      set cuts {}
-      foreach box [$swire getWires] {
-        if {[$box isVia] || [$box getTechLayer] ne $layer} {
-          continue
-        }
-        foreach lane $lanes {
-          if {[$box xMax] <= [$lane xMin] || [$box xMin] >= [$lane xMax] ||
-              [$box yMax] <= [$lane yMin] || [$box yMin] >= [$lane yMax]} {
+    set swires [[$block findNet $net_name] getSWires]
+    set cuts {}
+
+    # straps: the part on the far side of the lane's edge goes
+    set found 1
+    while {$found} {
+      set found 0
+      foreach swire $swires {
+        foreach box [$swire getWires] {
+          if {[$box isVia] || [$box getTechLayer] ne $layer} {
             continue
           }
-          set x_min [$box xMin]
-          set x_max [$box xMax]
-          set y_min [$box yMin]
-          set y_max [$box yMax]
-          if {$y_min < [$lane yMin]} {
-            set y_max [expr {[$lane yMin] - $spacing}]
+          set lane [top_lane_overlap $box $lanes]
+          if {$lane eq ""} {
+            continue
+          }
+          set kept [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          if {[$box yMin] < [$lane yMin]} {
+            lset kept 3 [expr {[$lane yMin] - $spacing}]
+          } elseif {[$box yMax] > [$lane yMax]} {
+            lset kept 1 [expr {[$lane yMax] + $spacing}]
           } else {
-            set y_min [expr {[$lane yMax] + $spacing}]
+            set kept {}
           }
           lappend cuts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
           set shape [$box getWireShapeType]
           odb::dbSBox_destroy $box
-          if {$y_max > $y_min} {
-            odb::dbSBox_create $swire $layer $x_min $y_min $x_max $y_max $shape
+          if {$kept ne "" && [lindex $kept 3] > [lindex $kept 1]} {
+            odb::dbSBox_create $swire $layer {*}$kept $shape
           }
           incr trimmed
+          set found 1
+          break
+        }
+        if {$found} {
           break
         }
       }
-      # vias on a cut part, inside a lane
-      foreach box [$swire getWires] {
-        if {![$box isVia]} {
-          continue
-        }
-        foreach cut $cuts {
-          lassign $cut x_min y_min x_max y_max
-          set inside 0
-          foreach lane $lanes {
-            if {[$box xMin] < [$lane xMax] && [$box xMax] > [$lane xMin] &&
-                [$box yMin] < [$lane yMax] && [$box yMax] > [$lane yMin]} {
-              set inside 1
+    }
+
+    # vias on a cut part, inside a lane
+    set found 1
+    while {$found} {
+      set found 0
+      foreach swire $swires {
+        foreach box [$swire getWires] {
+          if {![$box isVia] || [top_lane_overlap $box $lanes] eq ""} {
+            continue
+          }
+          foreach cut $cuts {
+            lassign $cut x_min y_min x_max y_max
+            if {[$box xMin] >= $x_min && [$box xMax] <= $x_max && [$box yMin] >= $y_min && [$box yMax] <= $y_max} {
+              odb::dbSBox_destroy $box
+              incr removed
+              set found 1
+              break
             }
           }
-          if {$inside && [$box xMin] >= $x_min && [$box xMax] <= $x_max &&
-              [$box yMin] >= $y_min && [$box yMax] <= $y_max} {
-            odb::dbSBox_destroy $box
-            incr removed
+          if {$found} {
             break
           }
+        }
+        if {$found} {
+          break
         }
       }
     }

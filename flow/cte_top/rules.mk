@@ -47,7 +47,7 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_RTL) $(TOP_SDCS) $(TOP_LANE) $(TOP_FLOW)/confi
 
 # Floorplan: outline, lanes, scan flops, grid
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_COMMON) $(TOP_FLOW)/fastroute.tcl \
-    $(TOP_FLOW)/outline.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/scan_replace.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/pdn_post.tcl
+    $(TOP_FLOW)/outline.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/scan_replace.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/pdn_post.tcl $(TOP_FLOW)/grid_trim.tcl
 	$(TOP_ORFS) do-floorplan
 
 # Pins, global placement, scan chains, repair, detailed placement
