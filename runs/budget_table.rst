@@ -14,21 +14,16 @@ where the hold column gives the worst of the four instances.
 Before rebudget
 ---------------
 
-The figures were made by ``make budget-table`` at commit ``be3211b``, with these design
-files changed or new in the working tree: ``constraints/cte_top_func.sdc``,
-``constraints/cte_top_shift.sdc``, ``flow/cte_lane/abstract_check.tcl``,
-``flow/cte_lane/backend.mk``, ``flow/cte_lane/clock_tree.tcl``,
-``flow/cte_lane/cts_post.tcl``, ``flow/cte_lane/cts_pre.tcl``,
-``flow/cte_lane/report_cts.tcl``, ``flow/cte_lane/rules.mk``, ``flow/cte_top/``. The
-netlists and parasitics were the estimate from placement, with ideal clocks.
+The figures were made by ``make budget-table`` at commit ``b09dc06``. The netlists and
+parasitics were the final views from signoff, with propagated clocks.
 The inputs were:
 
-* ``build/cte_lane/results/3_place.odb`` (md5 ``ae036b4c877b195292bbe3d2fb0e937a``)
-* ``build/cte_top/results/3_place.odb`` (md5 ``2a174978d94aa84275e70259205f27de``)
-* ``build/timing/views/build.cte_lane.results.3_place/cte_lane.v`` (md5 ``bd2ef05fa057b81d744209b6cc551478``)
-* ``build/timing/views/build.cte_top.results.3_place/cte_top.v`` (md5 ``26f72f49a0e0df462cda37472480886a``)
-* ``build/timing/views/build.cte_lane.results.3_place/cte_lane.spef`` (md5 ``dbc2ca6e354f0eb3dfbf139e38cd100f``)
-* ``build/timing/views/build.cte_top.results.3_place/cte_top.spef`` (md5 ``9f6bc629f06cc889f4ce75d625e24882``)
+* ``build/signoff/cte_lane/layout/final.v`` (md5 ``dcc03263febb5bf5caa7d25a711b6ea9``)
+* ``build/signoff/cte_top/layout/final.v`` (md5 ``e9c3c7797e29674ce17bdf92d416641f``)
+* ``build/signoff/cte_lane/parasitics/fast_1p32V_m40C.spef`` (md5 ``8b85a4cf8ad75cc8bda782a8c7d130b2``)
+* ``build/signoff/cte_lane/parasitics/slow_1p08V_125C.spef`` (md5 ``7f5fa76a510ef3ab6d8a5de357142ec5``)
+* ``build/signoff/cte_top/parasitics/fast_1p32V_m40C.spef`` (md5 ``2cbb052fe60cf2de0cc62a5d84780283``)
+* ``build/signoff/cte_top/parasitics/slow_1p08V_125C.spef`` (md5 ``086d2e8038674f70b4b4bc21eb273a0a``)
 * ``constraints/cte_top_func.sdc`` (md5 ``7b4dc186f447782c2513f3dd64ac46a1``)
 * ``constraints/cte_lane_func.sdc`` (md5 ``de8eb9150793d235a74296047e7ca5f5``)
 
@@ -48,145 +43,145 @@ The inputs were:
      - input
      - 1
      - 6.5
-     - -1.162
-     - -1.839
-     - -1.532
-     - -2.235
-     - 1.144
+     - 1.336
+     - -1.116
+     - -0.512
+     - -0.816
+     - 0.289
    * - ``in_data``
      - input
      - 128
      - 6.5
-     - 3.838
-     - 0.865
-     - 4.041
-     - -0.787
-     - 0.322
+     - 2.494
+     - 0.276
+     - 2.486
+     - 0.058
+     - 0.314
    * - ``in_ready``
      - output
      - 1
      - 6.5
-     - 0.644
-     - -1.066
-     - -1.143
-     - -2.235
-     - 0.714
+     - 2.155
+     - 0.066
+     - 0.240
+     - -1.116
+     - 0.703
    * - ``out_valid``
      - output
      - 1
      - 4.0
-     - 3.392
-     - 4.968
-     - 5.499
-     - 7.206
-     - 0.504
+     - 0.807
+     - 2.985
+     - -0.581
+     - 1.234
+     - 0.693
    * - ``out_data``
      - output
      - 128
      - 4.0
-     - 5.258
-     - 5.561
-     - 5.513
-     - 6.711
-     - 0.313
+     - 4.962
+     - 6.133
+     - 5.614
+     - 6.159
+     - 0.350
    * - ``out_ready``
      - input
      - 1
      - 4.0
-     - -0.396
-     - 0.179
-     - 1.656
-     - 3.015
-     - 0.941
+     - 2.046
+     - 3.964
+     - -0.997
+     - 1.788
+     - 0.490
    * - ``bin_valid``
      - input
      - 1
      - 4.0
-     - 3.592
-     - 4.132
-     - 6.786
-     - 8.069
-     - 0.453
+     - 1.954
+     - 4.324
+     - 0.269
+     - 2.334
+     - 0.391
    * - ``bin_data``
      - input
      - 160
      - 4.0
-     - 4.569
-     - 5.004
-     - 5.505
-     - 6.048
-     - 0.297
+     - 5.494
+     - 6.421
+     - 3.967
+     - 5.874
+     - 0.085
    * - ``mag_valid``
      - output
      - 1
      - 4.0
-     - 2.591
+     - 4.639
      - no path
-     - 8.390
+     - 6.644
      - no path
-     - 0.318
+     - 0.680
    * - ``mag_data``
      - output
      - 84
      - 4.0
-     - -3.822
-     - -4.362
-     - -0.390
-     - -1.091
-     - 0.532
+     - 6.213
+     - 6.772
+     - 6.098
+     - 6.178
+     - 0.362
    * - ``ctl_start``
      - input
      - 1
      - 5.0
-     - 3.353
-     - 3.966
-     - 5.513
-     - 6.233
-     - 0.789
+     - 5.899
+     - 5.356
+     - 4.281
+     - 0.838
+     - 0.585
    * - ``ctl_stop``
      - input
      - 1
      - 5.0
-     - 3.020
-     - 3.567
-     - 5.078
-     - 6.133
-     - 0.785
+     - 3.522
+     - 6.517
+     - 0.901
+     - 3.140
+     - 0.295
    * - ``ctl_frames``
      - input
      - 16
      - 5.0
-     - 2.413
-     - 2.946
-     - 4.497
-     - 5.388
-     - 0.556
+     - 3.266
+     - 5.727
+     - 0.765
+     - 3.546
+     - 0.241
    * - ``ctl_busy``
      - output
      - 1
      - 5.0
-     - 2.692
-     - 3.689
-     - 4.256
-     - 5.547
-     - 0.774
+     - 4.986
+     - 6.496
+     - 3.124
+     - 4.371
+     - 0.665
    * - ``ctl_done``
      - output
      - 1
      - 5.0
-     - 2.863
-     - 4.109
-     - 4.484
-     - 4.164
-     - 1.160
+     - 4.004
+     - 5.964
+     - 3.503
+     - 3.859
+     - 0.773
    * - ``rst_n``
      - input
      - 1
      - 5.0
-     - 2.393
-     - 2.836
-     - 4.245
-     - 4.184
-     - 1.412
+     - 0.640
+     - 2.757
+     - 4.657
+     - 6.085
+     - 0.503
 
 The same figures, with hold for each instance, are in ``budget_table.csv``.

@@ -25,9 +25,9 @@ power. The databases are chosen in ``scripts/rules.mk`` and can be given as
        ``3_place.odb``
      - ``6_final.spef`` beside the final database
    * - top
-     - the newest of ``6_final.odb``, ``4_cts.odb`` and ``3_place.odb`` in
-       ``build/cte_top/results``, so that a rerun of placement is not hidden behind an older
-       tree
+     - the ECO's ``build/cte_top/eco/6_final.odb``, else the newest of ``6_final.odb``,
+       ``4_cts.odb`` and ``3_place.odb`` in ``build/cte_top/results``, so that a rerun of
+       placement is not hidden behind an older tree
      - ``6_final.spef`` beside the final database, none before it
 
 The lane's ``6_final.spef`` is the typical-corner extraction of the ECO database. Apart from
@@ -75,6 +75,10 @@ since they may be unknown until their first valid beat.
      - known in all 615 samples, PASS
      - as on the RTL, and 19 of the 21 ``scan_out`` bits
      - 23 s
+   * - top after its ECO (09:02), lane final (ECO)
+     - known in all 615 samples, PASS
+     - as above
+     - 25 s
 
 On the netlists ``scan_out`` follows the last flop of each chain, and most of those flops
 have no reset. The top's placed (05:18), clock-tree (05:46) and first final (06:23) netlists
@@ -115,6 +119,11 @@ pattern must not appear at any shorter latency.
      - 15,445
      - PASS
      - 96 s
+   * - top after its ECO (09:02), lane final (ECO)
+     - 21, as above
+     - 15,445
+     - PASS
+     - 104 s
 
 The ECO put buffers between the lane's scan ports and its first and last flops. The trace
 passes through them, and the chain lengths are those of the placed lane. The top's placed,
@@ -182,6 +191,13 @@ annotated (97.7%), because their nets go on into the top.
      - 74.888
      - 3.5%, PASS
      - 313 s
+   * - top after its ECO (09:02) with its SPEF; lane final (ECO) with its SPEF
+     - 8.457
+     - 6.623
+     - 238.019
+     - 74.964
+     - 3.6%, PASS
+     - 349 s
 
 The idle window runs from 3,645 to 33,645 ns of the idle run and the workload window from
 10,885 to 46,725 ns of the workload run. The SRAM macros take 0.010 mW idle and 148.127 mW
@@ -241,9 +257,8 @@ and of 07:04 every case failed with its line (125 s and 103 s).
 Still open
 ----------
 
-The last rows are on the final netlists of both levels, the lane's ECO and the top's routed
-database of 07:04, each with the parasitics extracted beside it. The rows of the top's
+The last rows are on the final netlists of both levels, the lane's ECO and the top's ECO
+database of 09:02 (``build/cte_top/eco/6_final.odb``, the one signed off), each with the
+parasitics extracted beside it; the rows of 07:04 are of the routed top before its ECO. The rows of the top's
 placed and clock-tree databases are kept only to show how the idle share moved. Power is at
-the typical corner alone, and the SRAM models' power is not judged. A later
-``6_final.odb`` of the top will need the three checks again, and ``make`` then picks it by
-its time stamp.
+the typical corner alone, and the SRAM models' power is not judged. The checks now take each level's ECO database where it exists.

@@ -56,7 +56,84 @@ can be set on the command line: ``TIMING_LANE_NETLIST``, ``TIMING_TOP_NETLIST``,
 ``TIMING_SDC_func`` and ``_shift``, and ``TIMING_LANE_SPEF_u_laneN_CORNER`` for one instance.
 Reports go to ``build/timing/flat/CONTEXT`` and ``build/timing/insertion/CONTEXT``.
 
-Every figure below is an estimate from placement. No final views exist yet.
+Final views
+-----------
+
+``make flat-timing`` and ``make clock-insertion`` on the final views of both levels'
+sign-off runs (top at commit ``fb294ea`` after its ECO, lane at ``70b31c5``): the
+netlists ``build/signoff/cte_top/layout/final.v`` (md5 ``e9c3c779``) and
+``build/signoff/cte_lane/layout/final.v`` (md5 ``dcc03263``) with each run's extracted
+SPEF at the slow and fast corners, clocks propagated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - context
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - failing endpoints
+     - hold WNS (ns)
+   * - func, slow
+     - -1.116
+     - -125.910
+     - 224
+     - +0.157
+   * - func, fast
+     - +3.167
+     - 0
+     - 0
+     - +0.025
+   * - shift, slow
+     - +0.817
+     - 0
+     - 0
+     - +0.157
+   * - shift, fast
+     - +5.870
+     - 0
+     - 0
+     - +0.025
+
+Every failing path in func at slow starts at a lane's ``in_ready`` register and ends
+inside another lane behind its ``in_valid`` pin (worst ``u_lane3`` ``in_ready`` to
+``u_lane1/u_read.credit_count[2]``, -1.116 ns). The top ANDs the four ``in_ready`` into
+``rfft_ready`` and ``in_valid`` of every lane in the same cycle, so the path crosses the
+die twice. Each level meets its budget on its own (both sign-off runs meet setup), and
+the lane's views credit the top with more of the cycle than the flat path leaves. The
+per-pin figures are in ``runs/budget_table.rst`` (before rebudget). The budgets are to
+be set again from them, as the plan's Timing section describes; that has not been done.
+
+Clock insertion through both levels, late-derated arrival at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - func, slow (ns)
+     - func, fast (ns)
+   * - top's flops (4,707)
+     - 3.308 to 4.003
+     - 1.397 to 1.747
+   * - ``u_lane0`` (2,666)
+     - 2.268 to 3.890
+     - 1.031 to 1.789
+   * - ``u_lane1`` (2,666)
+     - 2.393 to 4.014
+     - 1.101 to 1.860
+   * - ``u_lane2`` (2,666)
+     - 2.154 to 3.776
+     - 0.976 to 1.734
+   * - ``u_lane3`` (2,666)
+     - 2.207 to 3.828
+     - 1.002 to 1.760
+
+The latest sink is ``u_lane1/u_write.bank_data[92]`` at 4.014 ns, against the limit of
+5.1 ns, and shift gives the same figures: clock insertion passes in all four contexts.
+
+Placed estimates
+----------------
+
+The figures below come from placement, before any final view existed.
 
 Placed databases, ideal clocks
 ------------------------------

@@ -161,3 +161,33 @@ table give the tool's own lines, the diagnosis and what followed.
      - 0
      - 
      - 
+   * - top
+     - lane's own abstract, north strip 360 um (``cte_top_place.rst``)
+     - 4c99e18
+     - clock tree, global route
+     - +0.005 placed
+     - 0
+     - +0.050 after the tree
+     - 0
+     - 
+     - 
+   * - top
+     - own clock tree, grid without halos, antenna cells (``cte_top_route.rst``)
+     - ce5b3ec to f55e862
+     - detailed route
+     - +0.007 after the tree (estimate)
+     - 0
+     - +0.050 after the tree
+     - 0
+     - 0
+     - 
+   * - top
+     - ECO and whole sign-off (``cte_top_route.rst``)
+     - fb294ea
+     - sign-off, FAIL (antenna, 1 net)
+     - +0.155
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 627,082

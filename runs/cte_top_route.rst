@@ -1,0 +1,188 @@
+Top clock tree, routing and sign-off
+====================================
+
+The top was taken from its placed database on the lane's signed-off abstract to
+GDS, each stage keeping its database under ``build/cte_top`` and rerunning from
+the stage whose inputs changed. Every flow run used ``NUM_CORES=4``, detailed
+routing ``NUM_CORES=8``.
+
+.. code-block:: sh
+
+   make top-cts top-grt top-route top-final
+   make top-eco                       # fixes for sign-off, under eco/
+   signoff run signoff/cte_top.toml -j 8 --record
+
+Settings by stage are in ``flow/cte_top/config.mk`` (synthesis to placement)
+and ``backend.mk`` (clock tree, routing and fill).
+
+Clock tree
+----------
+
+The stock tree builder, given the whole ``clk`` net, reached the lane clock
+pins at 3.8 to 4.6 ns, stacked 286 delay buffers to balance the top's flops
+against them, and came to 7.14 ns of derated insertion through both levels
+(limit 5.1 ns). ``cts_pre.tcl`` now builds the top of the tree by hand:
+
+* a root buffer at the ``clk`` pin and a line of ``sg13g2_buf_16`` repeaters
+  every 600 um up the vertical channel to the crossing of the channels, where
+  the trunk splits into two equal halves of 1262.5 um, one up to a north node
+  in the north strip and one back down to a south node in the south strip;
+* from each node a buffer beside each lane clock pin of its strip, and the
+  strip's entry buffer, behind which one buffer drives the strip's clock gates
+  and another its free flops;
+* each clock gate copied into every region (strip and side of the channel)
+  that holds at least 16 of its registers, on the same enables (50 copies);
+  left whole, the tree builder had cloned such gates into the far strip on a
+  2.5 mm wire;
+* ``pclk`` on a trunk of its own beside the ``clk`` trunk.
+
+The tree builder then builds only the branches (137 nets, clusters of 8, 200 um
+between buffers, no dummy loads). ``cts.tcl`` balances afterwards, at the slow
+corner with placement parasitics: lane pins more than 0.1 ns early get delay
+cells (none did), the target for the top's flops is the lane pins' mean plus
+the lane view's ``max_clock_tree_path`` (1.653 ns), each strip's entry gets the
+delay that brings its median branch there, the one gate more than 0.25 ns late
+is moved ahead of the entry, and branches more than 0.25 ns early get delay
+cells of their own. 31 delay cells in all.
+
+.. list-table:: Clock arrival after the tree, slow corner, placement parasitics
+   :header-rows: 1
+
+   * - sinks
+     - arrival (ns)
+   * - four lane clock pins
+     - 1.751 to 1.933
+   * - north strip, 3,614 flops
+     - 3.201 to 3.801
+   * - south strip, 1,093 flops
+     - 3.320 to 4.135
+
+After the tree, repair put in 1,113 hold buffers and the flow read +0.007 ns
+setup and +0.050 ns hold (placement parasitics).
+
+Grid
+----
+
+A first routed top read 188 mV of drop in the flow's own analysis and 2.6% in
+sign-off's (limit 1.5%). The grid had kept its straps out of the lanes' 10 um
+halos, and the rail of the last row beside a lane (VSS under the south lanes,
+VDD over the north lanes) then had no via to TopMetal1 and was fed from the
+die's ends. ``pdn.tcl`` now takes the halos off while the grid is built and
+``pdn_post.tcl`` puts them back. Without the halos the channel's short TopMetal1
+straps ran 7 um into the north lanes to a TopMetal2 via there, which the
+floorplan check caught (46 TopMetal1 straps over a lane), so ``grid_trim.tcl``
+cuts them back to TopMetal1 spacing from the lane edge and removes the vias on
+the cut part.
+
+The routed database below was floorplanned before that cut, and the ECO made
+it (45 straps, 90 vias); from the next build on, the floorplan hook makes it.
+
+Global and detailed routing
+---------------------------
+
+``grt_pre.tcl`` takes the tree's non-default rules off and puts 2,598
+``sg13g2_antennanp`` cells beside every lane input and every gate that a lane
+drives, since the lane's abstract carries no antenna values. Global routing
+ended with no overflow in any region::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          389897         98649           25.30%             0 /  0 /  0
+   Metal3          643796        334894           52.02%             0 /  0 /  0
+   Metal4          670716         80900           12.06%             0 /  0 /  0
+   Metal5          795886        309838           38.93%             0 /  0 /  0
+
+The flow's antenna repair took 225 violations to none. Detailed routing took
+12 minutes on 8 threads and ended with no violation; the flow's drop analysis
+then read 0.55% (VDD) and 0.14% (VSS).
+
+ECO
+---
+
+A sign-off run on the routed database (setup met at every corner) left: the
+two APB reset synchronizer registers at the ``pclk`` pin 1.2 ns before the
+mean of the APB port registers (limit 0.6 ns), four tree buffers driving up
+to 32 sinks (limit 8), 3.3 ns edges on the scan enables of the gate copies,
+``scan_out[19]`` without a port buffer, and hold at the APB scan input
+(-0.305 ns at fast). ``eco.tcl`` mends them on the routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fix
+     - cells
+   * - grid straps cut back from the lanes
+     - 45 straps, 90 vias
+   * - delay ahead of the APB synchronizer branch
+     - 4 delay cells, 1.414 ns
+   * - clock nets split to a fanout of 8
+     - 14 buffers
+   * - scan output port buffers
+     - 2
+   * - slew and capacitance repair (margins 20%)
+     - 61 resized, 171 buffers
+   * - hold repair (margin 0.05 ns, APB clock at 0.9 ns uncertainty)
+     - 167 buffers
+
+825 nets were routed again. Antenna repair and rerouting ran five rounds
+(55, 5, 1, 1 and 1 violations), and one violation is left. Two earlier ECO
+passes taught two things: with the extracted parasitics loaded, repair_design
+took new nets for short ones and drove 0.5 pF from ``sg13g2_buf_1`` (the repairs
+now read placement estimates), and a port buffer that moved the port to a new
+net left the old net with the port's name, which Verilog joined to the port
+(a loop and two drivers on ``scan_out[20]``; the port now keeps its net).
+
+Sign-off
+--------
+
+``signoff run signoff/cte_top.toml -j 8 --record`` on the ECO database (commit
+``fb294ea``) took 47 minutes, most of it in DRC, and ended::
+
+   FAIL  antenna      0 of 1 items passed, 88 s
+           fail nets: 1 nets break an antenna rule: net23907 on Metal2 at strip_feed_3922060/A (ratio 398.04, at most 200.00)
+   PASS  slack        39 of 39 items passed, 119 s
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed, 462 s
+   PASS  lvs          10 of 10 items passed, 576 s
+   PASS  drc          3 of 3 items passed, 2803 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL cte_top (not signed off): 29 passed; failed: antenna; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, slow
+     - +0.155 ns (typical +2.143, fast +3.262)
+   * - hold slack, worst (func, fast)
+     - +0.029 ns
+   * - port skew, worst
+     - 0.453 ns (limit 0.5 on ``clk``, 0.6 on ``pclk``)
+   * - clock-pin slew, typical
+     - 81 ps (limit 150)
+   * - clock latency, mean at the top's registers
+     - 3.359 ns
+   * - static drop
+     - 0.340% (limit 1.5%)
+   * - power on the workload
+     - 346.8 mW, 279.2 mW of it in the four lanes at their own run's figure
+   * - cells placed, cell area
+     - 28,227, 627,082 um2 (78.0% of the core outside the lanes)
+   * - cells through both levels
+     - 88,172
+
+The antenna miss is listed in ``signoff/pending`` with its figure. Mending it needs one
+more ECO round on that net (a diode at ``strip_feed_3922060/A`` or a buffer that
+splits its Metal2 run) and a whole sign-off run after it; neither has been done.
+The first sign-off passes on the routed database before the ECO are those in the ECO
+section above; their run folders are not kept.
+
+Flat timing, the budget table and clock insertion on these final views are in
+``runs/flat_timing.rst`` and ``runs/budget_table.rst``; the project's own checks on the
+ECO database are in ``runs/checks.rst``.
+
+The ECO database was made by ``grid_trim.tcl`` as it stood at ``fb294ea``, which walks
+the wire's list while destroying boxes. On this database it cut every strap over a lane
+(the floorplan check passes on it), but on a fresh floorplan it skipped one, and the
+script was rewritten at ``ed5a4fa`` to restart from a fresh list after each change. That
+version has not been run on this database.

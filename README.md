@@ -14,34 +14,38 @@ own clock.
 The routed lane (1701 x 1066 um): four SRAMs in the corners facing a central band of standard
 cells, and the corridor that joins the band to the pins on the north edge. The top places four of
 these in a 2 x 2 array with 50 um channels and strips of top logic north and south
-(`runs/cte_top_placed.png`).
+(`runs/cte_top_placed.png`; routed with its ECO in `runs/cte_top_routed.png`).
 
 ## Targets and results
 
 Every figure names the commit whose files made it and the run or record it comes
 from; figures from placement or an interim abstract are estimates. The design is
 **not signed off**. The lane's whole sign-off run on its ECO database gives SIGNOFF
-PASS (figures in `runs/signoff.csv`); the top has been taken only
-through placement and global route, so it has no sign-off run, and flat timing,
-clock insertion and idle power have only estimates.
+PASS. The top's whole sign-off run on its ECO database passes 29 checks, DRC, LVS and
+timing among them, and fails one, antenna, on one net (figures for both in
+`runs/signoff.csv`). Flat timing across both levels misses setup in one of its four
+contexts.
 
 | target | limit | measured | commit, run | status |
 |---|---|---|---|---|
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | 70b31c5, `signoff run signoff/cte_lane.toml -j 6` (`runs/lane_route.rst`) | met at the lane |
 | core clock, lane, slow corner with OCV | 10 ns, slack >= 0 | setup +0.233 ns, hold +0.063 ns (fast) | 28d05dc, lane sign-off after ECO (`runs/lane_route.rst`) | met at the lane |
-| core clock, top | 10 ns | +0.048 ns placed, -0.082 ns after the tree with placement parasitics (estimate, planned-tree lane views) | 141bb58, top clock tree and global route (`runs/cte_top_place.rst`) | open: no routed top |
-| flat timing, four contexts | slack >= 0 | func/slow -4.36 ns (estimate, placed views, before the strip input registers) | fecc016, `runs/flat_timing.rst` | open |
+| core clock, top | 10 ns, slack >= 0 | setup +0.155 ns, hold +0.029 ns (fast), every mode and corner | fb294ea, top sign-off after ECO (`runs/cte_top_route.rst`) | met at the top |
+| flat timing, four contexts | slack >= 0 | func/slow setup -1.116 ns (224 endpoints, lane in_ready to another lane's in_valid); func/fast, shift/slow, shift/fast met; hold met in all four | fb294ea top, 70b31c5 lane, final views (`runs/flat_timing.rst`, `runs/budget_table.rst`) | open: budgets to be set again |
 | sustained rate | 512 cycles a cube | 512 | 0820c82, bench `+test=workload` through `signoff --only bench` | met |
 | column-read latency | at most 7 cycles | 4 | 0820c82, same run | met |
-| clock insertion, pin to any flop or SRAM, derated | 5.1 ns | lane tree 2.02 ns mean, 2.156 ns latest; both levels 7.14 ns with the first top tree | 28d05dc lane sign-off; fecc016 `runs/flat_timing.rst` | open at the top |
-| idle standard-cell power | at most 15% of sustained | 8.5% (top tree built, lanes placed, no parasitics: estimate) | 7b2028a, `runs/checks.rst` | open until final netlists |
+| clock insertion, pin to any flop or SRAM, derated | 5.1 ns | 4.014 ns latest (u_lane1), top's flops 3.308 to 4.003 ns, slow corner, both levels flat | fb294ea top, 70b31c5 lane, `make clock-insertion` (`runs/flat_timing.rst`) | met |
+| idle standard-cell power | at most 15% of sustained | 3.6% (8.457 of 238.019 mW, typical corner, final netlists with their SPEF) | fb294ea top ECO database, `make idle-power` (`runs/checks.rst`) | met |
 | lane outline | at most 2:1, 53% starting utilization | 1701.12 x 1065.96 um die (1,813,326 um2), 1.60:1, 52.5% | 900ecf4 RTL, be3211b flow, `scripts/check_floorplan.tcl` on the lane's floorplan | met, frozen |
 | top outline | 1.3:1, channels at most 50 um | 3642.72 x 2801.92 um die (10,206,610 um2), 1.300:1, channels 49.92 and 50.00 um, strips 360 um north and 260 um south | 4c99e18, `scripts/check_floorplan.tcl` on the placed top (`runs/cte_top_place.rst`) | met, frozen |
-| strip routing | no overflow | 0 on every layer after the clock tree, north strip widened to 320 um | 141bb58, top global route (`runs/cte_top_place.rst`) | met (planned-tree lane views: estimate) |
-| static IR drop | 1.5% a level | lane 0.062% (VDD), 0.045% (VSS) | 28d05dc, lane sign-off | met at the lane |
+| strip routing | no overflow | 0 on every layer at global route, north strip 360 um; detailed route 0 violations | ce5b3ec to f55e862, top global and detailed route (`runs/cte_top_route.rst`) | met |
+| static IR drop | 1.5% a level | lane 0.062% (VDD), 0.045% (VSS); top 0.340% | 28d05dc lane sign-off; fb294ea top sign-off | met |
 | lane DRC, LVS, antennas | clean | 0, clean, 0 | 28d05dc, lane sign-off | met |
+| top sign-off | SIGNOFF PASS | 29 checks passed, antenna failed on 1 net (Metal2 ratio 398, limit 200) | fb294ea, `signoff run signoff/cte_top.toml -j 8 --record` (`runs/cte_top_route.rst`) | open: antenna |
+| top DRC, LVS, antennas | clean | 0, clean, 1 net | fb294ea, top sign-off | open: antenna |
+| top clocks | port registers within 0.5 ns of the mean, clock-pin slew at most 150 ps | 0.453 ns, 81 ps | fb294ea, top sign-off | met |
 | lane cells | about 15,000 | 19,443 logic cells at 8 CORDIC iterations (no value in 8 to 14 comes nearer) | 311d7cb, `runs/cells_cte_lane.rst` | over the estimate |
-| top's own cells | about 15,000 | 15,692 logic cells at first synthesis | 311d7cb, `runs/cells_cte_top.rst` | near the estimate |
+| top's own cells | about 15,000 | 15,692 logic cells at first synthesis (area script); 10,400 on the frozen netlist (speed script) | 311d7cb and 900ecf4, `runs/cells_cte_top.rst` | met |
 | coverage | 90% lines and branches | lane 100% / 100%, top 100% / 99.4% | acd0262, `signoff --only coverage` | met |
 | mutants | 85% all, 70% control | lane 100% / 85%, top 93.3% / 100% | a22019d, `runs/mutants.rst` | met |
 
@@ -75,11 +79,15 @@ Verilog, KLayout, Python 3 and GNU make, and the IHP SG13G2 kit in `$PDK_ROOT/ih
 | `make test` | the test command, run by CI: lock, design and bench checks of both levels with mutants and coverage, the model's self-test, the lane flow through global placement with its checks, `signoff run --early` on both levels, and the floorplan and scan target check |
 | `make bench` | the bench on the RTL through `signoff`, both levels |
 | `make lane-place`, `make top-place` | each level through detailed placement, under `build/` |
-| `make top-grt` | the top through pin placement and global route |
+| `make top-cts`, `make top-grt`, `make top-final` | the top through its own clock tree, global route, and detailed route to GDS |
+| `make top-eco` | the top's ECO on its routed database, under `build/cte_top/eco` (the database that is signed off) |
 | `make lane-eco`, `make lane-abstract` | the lane to GDS with its ECO, and its LEF and Liberty for the top |
-| `make signoff` | the lane to GDS and its whole sign-off, the top to global route, and the project's own checks (four-state reset, scan flush, idle power, flat timing, clock insertion, floorplan) |
+| `make signoff` | both levels to GDS with their ECOs, the whole sign-off of each, and the project's own checks (four-state reset, scan flush, idle power, flat timing, budget table, clock insertion, floorplan) |
 
 `build/` holds every result and is never committed; `make` rebuilds it from the committed files.
+`make signoff` as one command has not yet been run from a clean checkout. Its steps were run
+one by one in the work tree, each stage from the one before (the lane's at 70b31c5, the
+top's at ce5b3ec to fb294ea), and their records are in `runs/`.
 
 ## Layout of the repository
 
