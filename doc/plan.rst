@@ -444,8 +444,12 @@ Clocks
 ------
 
 ``clk`` enters at the south edge at the foot of the vertical channel. The top tree runs a
-trunk up the channel and branches along both strips to the four lane clock pins, which sit
-in the middle of each lane's pin edge, and to the top's own flops. The lane tree starts at
+trunk up the channel to the crossing of the channels, where it splits into two equal halves,
+one up to a node in the north strip and one back down to a node in the south strip, so that
+all four lane clock pins (in the middle of each lane's pin edge) see the same trunk. From
+each node the tree branches along its strip to the lane clock pins and to the top's own
+flops, whose branches are delayed to the lane pins' arrival plus the clock-tree path that
+the lane's slow view gives. The lane tree starts at
 the clock pin over the corridor and runs down the corridor to the band. The kit's fanout
 limit of 8 binds the tree too, so leaf clusters hold at most 8 sinks.
 
