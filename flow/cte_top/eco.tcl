@@ -185,6 +185,70 @@ for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
   detailed_route {*}$route_args
 }
 
+# The checker gives antennanp diodes no credit on Metal2 here (the required
+# cumulative ratio stays 200 however many are added; the first ECO added five
+# to one net and left it at 398), so a buffer that still fails has its gate
+# area raised instead: it becomes a sg13g2_buf_16, whose input has 4.6 times a
+# sg13g2_buf_4's gate area, and only its own nets are routed again.
+proc top_antenna_pins {} {
+  set report $::env(REPORTS_DIR)/6_eco_antenna.rpt
+  check_antennas -report_file $report
+  set handle [open $report]
+  set pins {}
+  set pin ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)/(\S+)\s+\((\S+)\)} $line -> inst term master]} {
+      set pin [list $inst $term $master]
+    } elseif {[string match {*(VIOLATED)*} $line] && $pin ne "" && $pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  close $handle
+  return $pins
+}
+
+for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+  set block [ord::get_db_block]
+  set resized {}
+  foreach pin [top_antenna_pins] {
+    lassign $pin name term master
+    if {[regexp {^sg13g2_buf_(1|2|4|8)$} $master]} {
+      set inst [$block findInst $name]
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+      lappend resized $inst
+      utl::info FLW 998 "antenna: $name/$term resized from $master to sg13g2_buf_16"
+    } else {
+      utl::warn FLW 999 "antenna: $name/$term ($master) is no buffer and is left to the checker"
+    }
+  }
+  if {$resized eq {}} {
+    break
+  }
+  global_route -start_incremental
+  set held {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $resized && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  foreach inst $resized {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_args
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
