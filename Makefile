@@ -61,13 +61,18 @@ early-top:
 check-floorplan:
 	openroad -no_splash -exit scripts/check_floorplan.tcl
 
-# The long run, outside CI: both levels to GDS, the lane's sign-off, the top's on the
-# lane's views, then the project's own checks. Every step runs when one before it fails.
+# The long run, outside CI: both levels to GDS, the lane's sign-off beside the top's
+# flow on the lane's views, the top's sign-off (its levels check reads the lane's),
+# then the project's own checks. Every step runs when one before it fails.
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory lane-eco lane-abstract || status=1; \
-	$(SIGNOFF) run signoff/cte_lane.toml -j $(SIGNOFF_CORES) || status=1; \
+	mkdir -p build; \
+	{ $(SIGNOFF) run signoff/cte_lane.toml -j $(SIGNOFF_CORES) > build/signoff_cte_lane.log 2>&1; \
+	  echo $$? > build/signoff_cte_lane.rc; } & \
 	$(MAKE) --no-print-directory top-eco || status=1; \
+	wait; cat build/signoff_cte_lane.log; \
+	[ "$$(cat build/signoff_cte_lane.rc 2>/dev/null)" = 0 ] || { echo "make signoff: lane sign-off failed"; status=1; }; \
 	$(SIGNOFF) run signoff/cte_top.toml -j $(SIGNOFF_CORES) || status=1; \
 	for check in four-state scan-flush idle-power flat-timing budget-table clock-insertion check-floorplan; do \
 	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
