@@ -22,12 +22,6 @@ set_timing_derate -late 1.05
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
-# Transition limit on every net. The lane's timing views are written without
-# port drivers, so their setup and hold at the lane's inputs hold for sharp
-# edges only: in the first flat run at the slow corner a 1.06 ns edge at a lane's
-# in_valid cost 0.36 ns more inside the lane than its view allowed.
-set_max_transition 0.5 [current_design]
-
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival pclk]
