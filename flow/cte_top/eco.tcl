@@ -123,7 +123,9 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
 
 # Setup and hold
-repair_timing -setup -setup_margin 0.05 -match_cell_footprint -verbose
+# Buffer removal stops with GRT-0703 in incremental global routing (a removed
+# buffer's routed pin has no segment), so the ECO only sizes and adds.
+repair_timing -setup -setup_margin 0.05 -match_cell_footprint -skip_buffer_removal -verbose
 # The APB scan input's hold miss at the fast corner came out 0.3 ns worse
 # after routing than the estimate showed, so pclk paths are repaired against
 # 0.3 ns more uncertainty than the SDC's, which is put back afterwards.
