@@ -1,17 +1,17 @@
 port,direction,bits,budget_ns,setup_u_lane0_ns,setup_u_lane1_ns,setup_u_lane2_ns,setup_u_lane3_ns,hold_u_lane0_ns,hold_u_lane1_ns,hold_u_lane2_ns,hold_u_lane3_ns
-in_valid,input,1,6.5,1.336308,-1.115915,-0.512133,-0.815811,0.289361,0.917281,0.987889,1.228915
-in_data,input,128,6.5,2.493752,0.276472,2.486384,0.058278,0.314136,0.681314,0.353112,0.763904
-in_ready,output,1,6.5,2.15481,0.066092,0.240465,-1.115916,0.703217,1.394462,1.350498,1.892318
-out_valid,output,1,4.0,0.807252,2.98478,-0.580982,1.233743,1.269998,0.692939,1.804029,1.31442
-out_data,output,128,4.0,4.96226,6.132915,5.614204,6.15926,0.358816,0.37339,0.350345,0.355896
-out_ready,input,1,4.0,2.045722,3.964162,-0.997128,1.78825,1.078452,0.489599,2.027838,1.282706
-bin_valid,input,1,4.0,1.953505,4.324358,0.268849,2.333529,1.123673,0.391206,1.818315,1.155863
-bin_data,input,160,4.0,5.493859,6.420535,3.967302,5.873707,0.218633,0.085304,0.22095,0.331863
-mag_valid,output,1,4.0,4.639348,,6.643831,,0.785036,,0.679777,
-mag_data,output,84,4.0,6.212776,6.772163,6.098045,6.177709,0.375928,0.366906,0.455478,0.362387
-ctl_start,input,1,5.0,5.898568,5.35641,4.281463,0.837787,0.584688,0.691773,1.183239,2.062444
-ctl_stop,input,1,5.0,3.52233,6.516517,0.900775,3.13966,1.261418,0.294975,2.426434,1.814204
-ctl_frames,input,16,5.0,3.266297,5.727211,0.765045,3.545521,0.833188,0.240691,1.667658,0.930656
-ctl_busy,output,1,5.0,4.986168,6.496013,3.124408,4.371215,1.214744,0.665279,1.874974,1.524902
-ctl_done,output,1,5.0,4.004443,5.963849,3.50328,3.859475,1.282918,0.772678,1.667164,1.476948
-rst_n,input,1,5.0,0.640484,2.756961,4.657384,6.08547,2.503588,1.704449,0.893545,0.50275
+in_valid,input,1,6.5,1.822424,-0.036267,0.862865,0.593195,0.387142,0.880819,0.911964,1.168265
+in_data,input,128,6.5,2.49483,0.246398,2.469396,-0.106237,0.310292,0.665713,0.361894,0.773863
+in_ready,output,1,6.5,2.414776,0.320318,0.58368,-0.036267,0.712977,1.405324,1.33438,1.801561
+out_valid,output,1,4.0,0.927423,3.108429,0.024461,1.268963,1.257738,0.688504,1.729645,1.342536
+out_data,output,128,4.0,4.981993,6.099852,5.683433,6.164022,0.354421,0.378716,0.345674,0.350957
+out_ready,input,1,4.0,2.014281,3.940205,-0.550566,1.852421,1.088984,0.491909,1.911687,1.253824
+bin_valid,input,1,4.0,1.917087,4.321791,0.280102,2.347556,1.137666,0.392319,1.809644,1.147395
+bin_data,input,160,4.0,5.468207,6.374434,4.550039,5.867537,0.221973,0.086525,0.220716,0.335931
+mag_valid,output,1,4.0,4.663412,,6.735673,,0.778343,,0.657333,
+mag_data,output,84,4.0,6.27283,6.732675,6.106003,6.177992,0.370343,0.367627,0.456459,0.363404
+ctl_start,input,1,5.0,5.885197,5.50992,4.244651,0.824871,0.588175,0.650348,1.199065,2.079965
+ctl_stop,input,1,5.0,3.515653,6.516047,0.845154,3.171828,1.264996,0.294207,2.443258,1.826848
+ctl_frames,input,16,5.0,3.386106,5.719308,0.681294,3.411388,0.823309,0.24012,1.699568,0.950443
+ctl_busy,output,1,5.0,5.017766,6.491903,3.176111,4.428394,1.200733,0.665239,1.839852,1.495876
+ctl_done,output,1,5.0,4.006848,5.959733,3.5334,3.891532,1.276736,0.772627,1.64813,1.455457
+rst_n,input,1,5.0,0.603096,2.741714,4.647237,6.090772,2.486936,1.678257,0.89583,0.500567

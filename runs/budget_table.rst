@@ -14,16 +14,16 @@ where the hold column gives the worst of the four instances.
 Before rebudget
 ---------------
 
-The figures were made by ``make budget-table`` at commit ``b09dc06``. The netlists and
+The figures were made by ``make budget-table`` at commit ``37b2287``. The netlists and
 parasitics were the final views from signoff, with propagated clocks.
 The inputs were:
 
 * ``build/signoff/cte_lane/layout/final.v`` (md5 ``dcc03263febb5bf5caa7d25a711b6ea9``)
-* ``build/signoff/cte_top/layout/final.v`` (md5 ``e9c3c7797e29674ce17bdf92d416641f``)
+* ``build/signoff/cte_top/layout/final.v`` (md5 ``e95c3344af1f5bb685ce1dfc1843645f``)
 * ``build/signoff/cte_lane/parasitics/fast_1p32V_m40C.spef`` (md5 ``8b85a4cf8ad75cc8bda782a8c7d130b2``)
 * ``build/signoff/cte_lane/parasitics/slow_1p08V_125C.spef`` (md5 ``7f5fa76a510ef3ab6d8a5de357142ec5``)
-* ``build/signoff/cte_top/parasitics/fast_1p32V_m40C.spef`` (md5 ``2cbb052fe60cf2de0cc62a5d84780283``)
-* ``build/signoff/cte_top/parasitics/slow_1p08V_125C.spef`` (md5 ``086d2e8038674f70b4b4bc21eb273a0a``)
+* ``build/signoff/cte_top/parasitics/fast_1p32V_m40C.spef`` (md5 ``8c0e70037bb4a50b92300d0b48ae07b4``)
+* ``build/signoff/cte_top/parasitics/slow_1p08V_125C.spef`` (md5 ``62b2d561ddd3d65892ba978e6e5eff6f``)
 * ``constraints/cte_top_func.sdc`` (md5 ``7b4dc186f447782c2513f3dd64ac46a1``)
 * ``constraints/cte_lane_func.sdc`` (md5 ``de8eb9150793d235a74296047e7ca5f5``)
 
@@ -43,145 +43,145 @@ The inputs were:
      - input
      - 1
      - 6.5
-     - 1.336
-     - -1.116
-     - -0.512
-     - -0.816
-     - 0.289
+     - 1.822
+     - -0.036
+     - 0.863
+     - 0.593
+     - 0.387
    * - ``in_data``
      - input
      - 128
      - 6.5
-     - 2.494
-     - 0.276
-     - 2.486
-     - 0.058
-     - 0.314
+     - 2.495
+     - 0.246
+     - 2.469
+     - -0.106
+     - 0.310
    * - ``in_ready``
      - output
      - 1
      - 6.5
-     - 2.155
-     - 0.066
-     - 0.240
-     - -1.116
-     - 0.703
+     - 2.415
+     - 0.320
+     - 0.584
+     - -0.036
+     - 0.713
    * - ``out_valid``
      - output
      - 1
      - 4.0
-     - 0.807
-     - 2.985
-     - -0.581
-     - 1.234
-     - 0.693
+     - 0.927
+     - 3.108
+     - 0.024
+     - 1.269
+     - 0.689
    * - ``out_data``
      - output
      - 128
      - 4.0
-     - 4.962
-     - 6.133
-     - 5.614
-     - 6.159
-     - 0.350
+     - 4.982
+     - 6.100
+     - 5.683
+     - 6.164
+     - 0.346
    * - ``out_ready``
      - input
      - 1
      - 4.0
-     - 2.046
-     - 3.964
-     - -0.997
-     - 1.788
-     - 0.490
+     - 2.014
+     - 3.940
+     - -0.551
+     - 1.852
+     - 0.492
    * - ``bin_valid``
      - input
      - 1
      - 4.0
-     - 1.954
-     - 4.324
-     - 0.269
-     - 2.334
-     - 0.391
+     - 1.917
+     - 4.322
+     - 0.280
+     - 2.348
+     - 0.392
    * - ``bin_data``
      - input
      - 160
      - 4.0
-     - 5.494
-     - 6.421
-     - 3.967
-     - 5.874
-     - 0.085
+     - 5.468
+     - 6.374
+     - 4.550
+     - 5.868
+     - 0.087
    * - ``mag_valid``
      - output
      - 1
      - 4.0
-     - 4.639
+     - 4.663
      - no path
-     - 6.644
+     - 6.736
      - no path
-     - 0.680
+     - 0.657
    * - ``mag_data``
      - output
      - 84
      - 4.0
-     - 6.213
-     - 6.772
-     - 6.098
+     - 6.273
+     - 6.733
+     - 6.106
      - 6.178
-     - 0.362
+     - 0.363
    * - ``ctl_start``
      - input
      - 1
      - 5.0
-     - 5.899
-     - 5.356
-     - 4.281
-     - 0.838
-     - 0.585
+     - 5.885
+     - 5.510
+     - 4.245
+     - 0.825
+     - 0.588
    * - ``ctl_stop``
      - input
      - 1
      - 5.0
-     - 3.522
-     - 6.517
-     - 0.901
-     - 3.140
-     - 0.295
+     - 3.516
+     - 6.516
+     - 0.845
+     - 3.172
+     - 0.294
    * - ``ctl_frames``
      - input
      - 16
      - 5.0
-     - 3.266
-     - 5.727
-     - 0.765
-     - 3.546
-     - 0.241
+     - 3.386
+     - 5.719
+     - 0.681
+     - 3.411
+     - 0.240
    * - ``ctl_busy``
      - output
      - 1
      - 5.0
-     - 4.986
-     - 6.496
-     - 3.124
-     - 4.371
+     - 5.018
+     - 6.492
+     - 3.176
+     - 4.428
      - 0.665
    * - ``ctl_done``
      - output
      - 1
      - 5.0
-     - 4.004
-     - 5.964
-     - 3.503
-     - 3.859
+     - 4.007
+     - 5.960
+     - 3.533
+     - 3.892
      - 0.773
    * - ``rst_n``
      - input
      - 1
      - 5.0
-     - 0.640
-     - 2.757
-     - 4.657
-     - 6.085
-     - 0.503
+     - 0.603
+     - 2.742
+     - 4.647
+     - 6.091
+     - 0.501
 
 The same figures, with hold for each instance, are in ``budget_table.csv``.

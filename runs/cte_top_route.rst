@@ -171,14 +171,13 @@ Sign-off
    * - cells through both levels
      - 88,172
 
-The antenna miss is listed in ``signoff/pending`` with its figure. Mending it needs one
-more ECO round on that net (a diode at ``strip_feed_3922060/A`` or a buffer that
-splits its Metal2 run) and a whole sign-off run after it; neither has been done.
+The antenna miss was listed in ``signoff/pending`` with its figure; the second ECO
+below mends it.
 The first sign-off passes on the routed database before the ECO are those in the ECO
 section above; their run folders are not kept.
 
 Flat timing, the budget table and clock insertion on these final views are in
-``runs/flat_timing.rst`` and ``runs/budget_table.rst``; the project's own checks on the
+``runs/flat_timing.rst`` and ``runs/budget_table_first.rst``; the project's own checks on the
 ECO database are in ``runs/checks.rst``.
 
 The ECO database was made by ``grid_trim.tcl`` as it stood at ``fb294ea``, which walks
@@ -186,3 +185,47 @@ the wire's list while destroying boxes. On this database it cut every strap over
 (the floorplan check passes on it), but on a fresh floorplan it skipped one, and the
 script was rewritten at ``ed5a4fa`` to restart from a fresh list after each change. That
 version has not been run on this database.
+
+Second ECO, on the lane's rewritten views
+-----------------------------------------
+
+Flat timing on the final views above missed func/slow by 1.116 ns where this sign-off
+read +0.155 ns; the lane's views had been timed without wires (``runs/flat_timing.rst``,
+cause of the miss). With the views written again (commit ``b57d39c``) the ECO was run
+again at commit ``37b2287`` on the same routed database (``results/6_final.odb`` of the
+flow, the commands of the ``top-eco`` target run by hand, since ``make`` would rebuild the
+top from synthesis on the new views). The earlier ECO database is kept as
+``build/cte_top/eco_fb294ea``. The top's clock tree was not built again: its flops were
+balanced to the first views' ``max_clock_tree_path`` (1.653 ns), and the rewritten
+view gives 2.066 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fix
+     - cells
+   * - grid straps cut back from the lanes (the rewritten ``grid_trim.tcl``)
+     - 45 straps, 90 vias
+   * - delay ahead of the APB synchronizer branch
+     - 4 delay cells, 1.414 ns
+   * - clock nets split to a fanout of 8
+     - 14 buffers
+   * - scan output port buffers
+     - 2
+   * - slew and capacitance repair (margins 20%)
+     - 95 resized, 212 buffers
+   * - setup repair, same footprints, no buffer removal
+     - 21 resized, 3 buffers; -1.024 ns to -0.372 ns at ``u_lane3/in_valid`` on placement
+       estimates, where it stopped (RSZ-0062)
+   * - hold repair
+     - 163 buffers
+   * - antenna: sink resized to ``sg13g2_buf_16``
+     - ``strip_feed_3922060``
+
+1,002 nets were routed again. Antenna repair and rerouting ran five rounds (49, 6, 1, 1
+and 1 violations), the one left was on ``strip_feed_3922060/A`` again, and resizing that
+buffer and rerouting its nets left none. The flow's final report reads setup -0.39 ns
+(TNS -2.99 ns) at the slow corner. A first try with a 0.5 ns transition limit on every
+net asked for 4,362 slew repairs and stopped in setup repair with GRT-0703 while
+removing a buffer; the limit was taken out and setup repair now runs without buffer
+removal.

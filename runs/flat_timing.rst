@@ -100,8 +100,51 @@ inside another lane behind its ``in_valid`` pin (worst ``u_lane3`` ``in_ready`` 
 ``rfft_ready`` and ``in_valid`` of every lane in the same cycle, so the path crosses the
 die twice. Each level meets its budget on its own (both sign-off runs meet setup), and
 the lane's views credit the top with more of the cycle than the flat path leaves. The
-per-pin figures are in ``runs/budget_table.rst`` (before rebudget). The budgets are to
+per-pin figures are in ``runs/budget_table_first.rst`` (before rebudget, first views). The budgets are to
 be set again from them, as the plan's Timing section describes; that has not been done.
+
+Cause of the miss. The worst path was timed three ways at the slow corner: flat
+(``scripts/flat_session.tcl`` with ``report_checks -format full_clock_expanded``), at
+the top as sign-off times it (the top's final database and SPEF with the lane's
+Liberty view), and in the lane alone (its final netlist, its sign-off SPEF and
+``constraints/cte_lane_func.sdc`` without port drivers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane view (first)
+     - lane alone, sign-off SPEF
+     - flat
+   * - ``clk`` pin to ``in_ready`` pin (ns)
+     - 2.467 (derated, 0.055 pF)
+     - 3.086 (not derated, 0.055 pF)
+     - 3.305
+   * - ``in_valid`` setup at the pin (ns)
+     - 0.201
+     - 0.658 (sharp edge)
+     - about 1.2 (1.06 ns edge)
+   * - ``max_clock_tree_path`` (ns)
+     - 1.653
+     - 2.030 to ``in_ready``'s register
+     - 2.06 (derated)
+
+The top's sign-off read +0.828 ns on this path where flat timing reads -1.116 ns. Two
+causes:
+
+* The lane's views were timed without wires. ``flow/cte_lane/abstract.tcl`` ran
+  ``extract_parasitics`` and wrote the view, but extraction alone annotates nothing
+  for the timer (the flow reads its SPEF back for that); ``in_ready``'s register saw
+  0.013 pF where the sign-off SPEF gives 0.082 pF. The script now writes and reads the
+  SPEF, with the kit's cut resistances and the corner's capacitance scale, and the
+  rewritten slow view gives 0.658 ns setup at ``in_valid`` and 3.13 ns from ``clk`` to
+  ``in_ready`` at 0.065 pF, as the lane alone does.
+* The view's setup and hold are single values for a sharp edge (it is written without
+  port drivers), while the top drives ``in_valid`` through two ``sg13g2_buf_1`` with a
+  1.06 ns edge, which costs about 0.36 ns more inside the lane. The top's constraints
+  set no transition limit that would keep lane inputs sharp; a 0.5 ns limit on every
+  net asked for 4,362 repairs on the routed top, more than an ECO should carry, and was
+  taken out again. This stays open for the next run of the top's flow.
 
 Clock insertion through both levels, late-derated arrival at the slow corner:
 
@@ -129,6 +172,56 @@ Clock insertion through both levels, late-derated arrival at the slow corner:
 
 The latest sink is ``u_lane1/u_write.bank_data[92]`` at 4.014 ns, against the limit of
 5.1 ns, and shift gives the same figures: clock insertion passes in all four contexts.
+
+Final views after the second top ECO
+------------------------------------
+
+``make flat-timing``, ``make budget-table`` and ``make clock-insertion`` at commit
+``37b2287`` on the final views of the top's second ECO (on the lane's rewritten views,
+``runs/cte_top_route.rst``) and of the lane's sign-off run at ``70b31c5``: the netlists
+``build/signoff/cte_top/layout/final.v`` (md5 ``e95c3344``) and
+``build/signoff/cte_lane/layout/final.v`` (md5 ``dcc03263``) with each run's SPEF at the
+slow and fast corners, clocks propagated. The per-pin figures are in
+``runs/budget_table.rst`` (still before rebudget: the lane's budgets are the first set).
+
+.. list-table::
+   :header-rows: 1
+
+   * - context
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - failing endpoints
+     - hold WNS (ns)
+   * - func, slow
+     - -0.551
+     - -17.186
+     - 92
+     - +0.158
+   * - func, fast
+     - +3.250
+     - 0
+     - 0
+     - +0.030
+   * - shift, slow
+     - +0.872
+     - 0
+     - 0
+     - +0.158
+   * - shift, fast
+     - +5.902
+     - 0
+     - 0
+     - +0.030
+
+The worst paths now start at the top's ``u_column.lane_ready`` in the north strip and
+end inside ``u_lane2`` (south-west) behind its ``out_ready`` pin (-0.551 ns at
+``u_lane2/u_read.out_data[124]``); the top's own sign-off reads the same path at
+-0.114 ns with the rewritten view. The difference is the edge at the pin: the top
+drives ``out_ready`` through ``sg13g2_buf_1`` and ``sg13g2_buf_2`` placement buffers
+with a 0.48 ns edge, and the view's setup holds for a sharp one. ``in_valid`` of
+``u_lane0`` is the other failing port (-0.036 ns). Clock insertion passes in all four
+contexts: latest sink 4.062 ns (``u_lane1/u_write.bank_data[92]``) at the slow corner,
+1.881 ns at the fast one, against 5.1 ns.
 
 Placed estimates
 ----------------
