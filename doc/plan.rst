@@ -104,7 +104,7 @@ with two 23-bit adders each. N may be set anywhere from 8 to 14 with the through
 unchanged. The first synthesis gave about 1,500 cells an iteration on top of about 7,300
 for the rest of the lane, so no value in the range reaches 15,000 cells: 8 gives 19,443
 logic cells and 12 gives 25,814 (counts by value in the run record of lane cell counts).
-We use 8, the value nearest the estimate. The residual angle after 8 iterations is under
+The plan uses 8, the value nearest the estimate. The residual angle after 8 iterations is under
 0.45 degrees, which costs at most 0.003% of the magnitude, besides a few LSBs of
 truncation in the shifts.
 The top's own first synthesis gave 15,692 logic cells.
@@ -261,7 +261,7 @@ Top signals never cross a lane.
 The strips are first sized by their worst bus cut. East of the east lane's pins each strip
 carries two lanes' columns and bins, 2 x (128 + 2 + 160 + 1) = 582 nets, and only Metal3
 and Metal5 run horizontally. The top grid's via stacks from Metal1 to TopMetal1 take about
-a quarter of the tracks where they stand, and we plan for 70% use of the rest. This sets
+a quarter of the tracks where they stand, and the plan counts on 70% use of the rest. This sets
 the south strip at 260 um.
 
 The north strip carries the same cut and about two thirds of the top's cells as well: the
@@ -303,7 +303,7 @@ left over.
    * - die area
      - 10,206,610 um2
 
-We size with 0.48 um, the pitch of the upright layers, so the real 0.42 um pitch of Metal3
+The plan sizes with 0.48 um, the pitch of the upright layers, so the real 0.42 um pitch of Metal3
 and Metal5 is kept as reserve. The margins give room for the pins and the bus turns. The
 top's own 422,264 um2 of cells fill 18.7% of the two strips (3642.72 x 620 um =
 2,258,486 um2). Every lane has a 10 um keep-out inside the channels and margins.
@@ -580,7 +580,7 @@ split as 1.5% in the lane and 1.5% at the top, 18 mV each at the 1.2 V typical s
        pins.
 
 A hand estimate puts both levels far inside their share. At the sustained load each SRAM
-draws 10.7 mW (59 pJ a write and 48 pJ a read at typical), 43 mW a lane, and we assume
+draws 10.7 mW (59 pJ a write and 48 pJ a read at typical), 43 mW a lane, and the plan assumes
 about 20 mW of standard cells a lane. A Metal1 rail segment between two TopMetal1 straps
 then carries about 7 uA, and even an 84 ohm via stack with one cut a level drops 0.6 mV. The
 straps themselves drop well under 1 mV. These figures rest on estimated power, and the

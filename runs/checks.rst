@@ -32,9 +32,9 @@ power. The databases are chosen in ``scripts/rules.mk`` and can be given as
 
 The lane's ``6_final.spef`` is the typical-corner extraction of the ECO database. Apart from
 its header it is the same file as the ``typ_1p20V_25C.spef`` that sign-off extracted from
-that database. The top was being built while these runs were made, so we copied each of its
-databases (and the final one's ``6_final.spef``) to ``build/checks/inputs`` once its time
-stamp had stopped moving, and ran the checks on the copy. The top's databases are named below
+that database. The top was being built while these runs were made, so each of its
+databases (and the final one's ``6_final.spef``) was copied to ``build/checks/inputs`` once its time
+stamp had stopped moving, and the checks ran on the copy. The top's databases are named below
 by the time their files were written on 24 December 2026. The last rows in each table are of
 the top's ``6_final.odb`` of 07:04, which was unchanged for more than 10 minutes before the
 runs. It was routed from a later placement and clock tree than the final database of 06:23.
@@ -262,3 +262,16 @@ database of 09:02 (``build/cte_top/eco/6_final.odb``, the one signed off), each 
 parasitics extracted beside it; the rows of 07:04 are of the routed top before its ECO. The rows of the top's
 placed and clock-tree databases are kept only to show how the idle share moved. Power is at
 the typical corner alone, and the SRAM models' power is not judged. The checks now take each level's ECO database where it exists.
+
+Second top ECO
+--------------
+
+``make four-state scan-flush idle-power`` at commit ``37b2287`` on the top's second ECO
+database (``build/cte_top/eco/6_final.odb``, md5 ``11dd15bd``, ``runs/cte_top_route.rst``)
+and the lane's ECO database, with the parasitics extracted beside each:
+
+* four-state: PASS, 26 control outputs known after reset;
+* scan flush: PASS, 4 lane chains (2,658 flops, 761 shift cycles) and 21 top chains
+  (15,445 flops, 1,273 shift cycles);
+* idle power: PASS, 8.463 mW idle against 238.093 mW on the workload, 3.6% (limit 15%),
+  typical corner.

@@ -3,8 +3,8 @@ Mutant survivors
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, at each level, and
 runs the eleven testbench runs on every one. Eight mutants survived the first draw, five at
-``cte_top`` and three at ``cte_lane``. We judged each one by reading the RTL and by
-simulating it, and added a test wherever a difference can reach the ports of ``cte_top``
+``cte_top`` and three at ``cte_lane``. Each one was judged by reading the RTL and by
+simulating it, and a test was added wherever a difference can reach the ports of ``cte_top``
 under the rules of the interface specification (reset lengths, APB protocol, Doppler FFT
 contract). The lane draw is run with the same testbench, so only the ports of ``cte_top``
 count there too.

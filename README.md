@@ -21,21 +21,21 @@ these in a 2 x 2 array with 50 um channels and strips of top logic north and sou
 Every figure names the commit whose files made it and the run or record it comes
 from; figures from placement or an interim abstract are estimates. The design is
 **not signed off**. The lane's whole sign-off run on its ECO database gives SIGNOFF
-PASS. The top's whole sign-off run on its ECO database passes 29 checks, DRC, LVS and
-timing among them, and fails one, antenna, on one net (figures for both in
-`runs/signoff.csv`). Flat timing across both levels misses setup in one of its four
-contexts.
+PASS. The top's latest whole sign-off run (second ECO, on the lane's views rewritten with
+their wires) passes every check but slack, which misses setup by 0.114 ns at one endpoint;
+antenna now passes (figures in `runs/signoff.csv`). Flat timing across both levels misses
+setup in one of its four contexts by 0.551 ns.
 
 | target | limit | measured | commit, run | status |
 |---|---|---|---|---|
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | 70b31c5, `signoff run signoff/cte_lane.toml -j 6` (`runs/lane_route.rst`) | met at the lane |
 | core clock, lane, slow corner with OCV | 10 ns, slack >= 0 | setup +0.233 ns, hold +0.063 ns (fast) | 28d05dc, lane sign-off after ECO (`runs/lane_route.rst`) | met at the lane |
 | core clock, top | 10 ns, slack >= 0 | setup +0.155 ns, hold +0.029 ns (fast), every mode and corner | fb294ea, top sign-off after ECO (`runs/cte_top_route.rst`) | met at the top |
-| flat timing, four contexts | slack >= 0 | func/slow setup -1.116 ns (224 endpoints, lane in_ready to another lane's in_valid); func/fast, shift/slow, shift/fast met; hold met in all four | fb294ea top, 70b31c5 lane, final views (`runs/flat_timing.rst`, `runs/budget_table.rst`) | open: budgets to be set again |
+| flat timing, four contexts | slack >= 0 | func/slow setup -0.551 ns (92 endpoints: top's u_column.lane_ready to u_lane2 out_ready, and u_lane0 in_valid -0.036 ns); func/fast, shift/slow, shift/fast met; hold met in all four. First views: -1.116 ns | 37b2287 top second ECO, 70b31c5 lane, final views (`runs/flat_timing.rst`, `runs/budget_table.rst`; first views `runs/budget_table_first.rst`) | open: top drives lane inputs with slow edges; budgets to be set again |
 | sustained rate | 512 cycles a cube | 512 | 0820c82, bench `+test=workload` through `signoff --only bench` | met |
 | column-read latency | at most 7 cycles | 4 | 0820c82, same run | met |
-| clock insertion, pin to any flop or SRAM, derated | 5.1 ns | 4.014 ns latest (u_lane1), top's flops 3.308 to 4.003 ns, slow corner, both levels flat | fb294ea top, 70b31c5 lane, `make clock-insertion` (`runs/flat_timing.rst`) | met |
-| idle standard-cell power | at most 15% of sustained | 3.6% (8.457 of 238.019 mW, typical corner, final netlists with their SPEF) | fb294ea top ECO database, `make idle-power` (`runs/checks.rst`) | met |
+| clock insertion, pin to any flop or SRAM, derated | 5.1 ns | 4.062 ns latest (u_lane1), top's flops 3.348 to 4.016 ns, slow corner, both levels flat | 37b2287 top second ECO, 70b31c5 lane, `make clock-insertion` (`runs/flat_timing.rst`) | met |
+| idle standard-cell power | at most 15% of sustained | 3.6% (8.463 of 238.093 mW, typical corner, final netlists with their SPEF) | 37b2287 top second ECO database, `make idle-power` (`runs/checks.rst`) | met |
 | lane outline | at most 2:1, 53% starting utilization | 1701.12 x 1065.96 um die (1,813,326 um2), 1.60:1, 52.5% | 900ecf4 RTL, be3211b flow, `scripts/check_floorplan.tcl` on the lane's floorplan | met, frozen |
 | top outline | 1.3:1, channels at most 50 um | 3642.72 x 2801.92 um die (10,206,610 um2), 1.300:1, channels 49.92 and 50.00 um, strips 360 um north and 260 um south | 4c99e18, `scripts/check_floorplan.tcl` on the placed top (`runs/cte_top_place.rst`) | met, frozen |
 | strip routing | no overflow | 0 on every layer at global route, north strip 360 um; detailed route 0 violations | ce5b3ec to f55e862, top global and detailed route (`runs/cte_top_route.rst`) | met |
@@ -87,7 +87,11 @@ Verilog, KLayout, Python 3 and GNU make, and the IHP SG13G2 kit in `$PDK_ROOT/ih
 `build/` holds every result and is never committed; `make` rebuilds it from the committed files.
 `make signoff` as one command has not yet been run from a clean checkout. Its steps were run
 one by one in the work tree, each stage from the one before (the lane's at 70b31c5, the
-top's at ce5b3ec to fb294ea), and their records are in `runs/`.
+top's at ce5b3ec to fb294ea, and the top's second ECO at 37b2287 on the routed database of
+fb294ea's flow with the lane's rewritten views), and their records are in `runs/`. From a
+clean checkout the top's flow would run from synthesis on the rewritten views, which
+gives a different routed database from the one recorded. The lane's sign-off runs beside
+the top's flow in that target.
 
 ## Layout of the repository
 
