@@ -229,3 +229,41 @@ buffer and rerouting its nets left none. The flow's final report reads setup -0.
 net asked for 4,362 slew repairs and stopped in setup repair with GRT-0703 while
 removing a buffer; the limit was taken out and setup repair now runs without buffer
 removal.
+
+``signoff run signoff/cte_top.toml -j 8 --record`` on the second ECO database (commit
+``37b2287``) took 50 minutes and ended::
+
+   FAIL  antenna      1 of 2 items passed, 82 s
+           fail pending/nets: nothing fails under the pending row cte_top:antenna:nets: remove the row
+   FAIL  slack        38 of 39 items passed, 217 s
+           fail setup/func/slow_1p08V_125C: -0.11436 ns (at least 0), u_column.lane_ready$_DFF_PN0_/Q to u_lane2/out_ready; 1 of 11011 endpoints miss, by 0.1144 ns in all
+   PASS  lvs          10 of 10 items passed, 659 s
+   PASS  drc          3 of 3 items passed, 2932 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL cte_top (not signed off): 28 passed; failed: antenna, slack; not applicable: frozen, rebuilt, faults, record
+
+The antenna check failed only on the stale pending row: no net breaks the rule, and the
+row has been removed. The setup miss is a path from the north strip to ``u_lane2``
+through ``sg13g2_buf_1`` placement buffers (0.95 ns edges) that the ECO's same-footprint
+sizing cannot replace, with the lane's ``out_ready`` setup now 2.401 ns in the rewritten
+view; it stands in ``signoff/pending``. Not rerun after listing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, slow
+     - -0.114 ns (typical +2.246, fast +3.341; shift slow +0.872)
+   * - hold slack, worst (func, fast)
+     - +0.030 ns
+   * - port skew, worst
+     - 0.430 ns
+   * - clock-pin slew, typical
+     - 81 ps (limit 150)
+   * - static drop
+     - 0.337% (limit 1.5%)
+   * - power on the workload
+     - 347.4 mW, 279.2 mW of it in the four lanes
+   * - cells placed, cell area
+     - 28,252, 628,370 um2

@@ -22,15 +22,16 @@ Every figure names the commit whose files made it and the run or record it comes
 from; figures from placement or an interim abstract are estimates. The design is
 **not signed off**. The lane's whole sign-off run on its ECO database gives SIGNOFF
 PASS. The top's latest whole sign-off run (second ECO, on the lane's views rewritten with
-their wires) passes every check but slack, which misses setup by 0.114 ns at one endpoint;
-antenna now passes (figures in `runs/signoff.csv`). Flat timing across both levels misses
+their wires) fails slack, which misses setup by 0.114 ns at one endpoint; antenna passes
+on the design, and the run failed that check only on its pending row, which was stale and
+has been removed (figures in `runs/signoff.csv`). Flat timing across both levels misses
 setup in one of its four contexts by 0.551 ns.
 
 | target | limit | measured | commit, run | status |
 |---|---|---|---|---|
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | 70b31c5, `signoff run signoff/cte_lane.toml -j 6` (`runs/lane_route.rst`) | met at the lane |
 | core clock, lane, slow corner with OCV | 10 ns, slack >= 0 | setup +0.233 ns, hold +0.063 ns (fast) | 28d05dc, lane sign-off after ECO (`runs/lane_route.rst`) | met at the lane |
-| core clock, top | 10 ns, slack >= 0 | setup +0.155 ns, hold +0.029 ns (fast), every mode and corner | fb294ea, top sign-off after ECO (`runs/cte_top_route.rst`) | met at the top |
+| core clock, top | 10 ns, slack >= 0 | setup -0.114 ns at one endpoint (func, slow; u_column.lane_ready to u_lane2 out_ready), every other mode and corner met; hold +0.030 ns (fast). First views: +0.155 / +0.029 | 37b2287, top sign-off after the second ECO (`runs/cte_top_route.rst`) | open: setup |
 | flat timing, four contexts | slack >= 0 | func/slow setup -0.551 ns (92 endpoints: top's u_column.lane_ready to u_lane2 out_ready, and u_lane0 in_valid -0.036 ns); func/fast, shift/slow, shift/fast met; hold met in all four. First views: -1.116 ns | 37b2287 top second ECO, 70b31c5 lane, final views (`runs/flat_timing.rst`, `runs/budget_table.rst`; first views `runs/budget_table_first.rst`) | open: top drives lane inputs with slow edges; budgets to be set again |
 | sustained rate | 512 cycles a cube | 512 | 0820c82, bench `+test=workload` through `signoff --only bench` | met |
 | column-read latency | at most 7 cycles | 4 | 0820c82, same run | met |
@@ -39,11 +40,11 @@ setup in one of its four contexts by 0.551 ns.
 | lane outline | at most 2:1, 53% starting utilization | 1701.12 x 1065.96 um die (1,813,326 um2), 1.60:1, 52.5% | 900ecf4 RTL, be3211b flow, `scripts/check_floorplan.tcl` on the lane's floorplan | met, frozen |
 | top outline | 1.3:1, channels at most 50 um | 3642.72 x 2801.92 um die (10,206,610 um2), 1.300:1, channels 49.92 and 50.00 um, strips 360 um north and 260 um south | 4c99e18, `scripts/check_floorplan.tcl` on the placed top (`runs/cte_top_place.rst`) | met, frozen |
 | strip routing | no overflow | 0 on every layer at global route, north strip 360 um; detailed route 0 violations | ce5b3ec to f55e862, top global and detailed route (`runs/cte_top_route.rst`) | met |
-| static IR drop | 1.5% a level | lane 0.062% (VDD), 0.045% (VSS); top 0.340% | 28d05dc lane sign-off; fb294ea top sign-off | met |
+| static IR drop | 1.5% a level | lane 0.062% (VDD), 0.045% (VSS); top 0.337% | 28d05dc lane sign-off; 37b2287 top sign-off | met |
 | lane DRC, LVS, antennas | clean | 0, clean, 0 | 28d05dc, lane sign-off | met |
-| top sign-off | SIGNOFF PASS | 29 checks passed, antenna failed on 1 net (Metal2 ratio 398, limit 200) | fb294ea, `signoff run signoff/cte_top.toml -j 8 --record` (`runs/cte_top_route.rst`) | open: antenna |
-| top DRC, LVS, antennas | clean | 0, clean, 1 net | fb294ea, top sign-off | open: antenna |
-| top clocks | port registers within 0.5 ns of the mean, clock-pin slew at most 150 ps | 0.453 ns, 81 ps | fb294ea, top sign-off | met |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks passed, slack failed (setup -0.114 ns, one endpoint), antenna passed on the design (it failed only on its stale pending row, since removed) | 37b2287, `signoff run signoff/cte_top.toml -j 8 --record` on the second ECO (`runs/cte_top_route.rst`) | open: setup |
+| top DRC, LVS, antennas | clean | 0, clean, 0 | 37b2287, top sign-off | met |
+| top clocks | port registers within 0.5 ns of the mean, clock-pin slew at most 150 ps | 0.430 ns, 81 ps | 37b2287, top sign-off | met |
 | lane cells | about 15,000 | 19,443 logic cells at 8 CORDIC iterations (no value in 8 to 14 comes nearer) | 311d7cb, `runs/cells_cte_lane.rst` | over the estimate |
 | top's own cells | about 15,000 | 15,692 logic cells at first synthesis (area script); 10,400 on the frozen netlist (speed script) | 311d7cb and 900ecf4, `runs/cells_cte_top.rst` | met |
 | coverage | 90% lines and branches | lane 100% / 100%, top 100% / 99.4% | acd0262, `signoff --only coverage` | met |
