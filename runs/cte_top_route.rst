@@ -267,3 +267,7 @@ view; it stands in ``signoff/pending``. Not rerun after listing.
      - 347.4 mW, 279.2 mW of it in the four lanes
    * - cells placed, cell area
      - 28,252, 628,370 um2
+
+After the row was removed, ``signoff run signoff/cte_top.toml --only antenna`` and
+``--only slack`` (own ``--out`` folders, same database) gave PASS for antenna and OPEN for
+slack under its pending row.
