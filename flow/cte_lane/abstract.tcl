@@ -43,8 +43,42 @@ if {[string match 6_* $stage]} {
 
 # The model would include the source latency, which belongs to the top.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name cte_lane_$corner -cell_name cte_lane \
-  $::env(LANE_ABSTRACT_DIR)/cte_lane_$corner.lib
+set view $::env(LANE_ABSTRACT_DIR)/cte_lane_$corner.lib
+write_timing_model -library_name cte_lane_$corner -cell_name cte_lane $view
+
+# The setup arcs hold for input edges up to the one they were taken at
+# (abstract.sdc): each data input gets it as its max_transition.
+set data_ports {}
+foreach port [all_inputs -no_clocks] {
+  dict set data_ports [get_name $port] 1
+}
+set fh [open $view r]
+set lines [split [read $fh] \n]
+close $fh
+set out {}
+set limited 0
+set pending 0
+foreach line $lines {
+  lappend out $line
+  if {[regexp {^\s*pin\("([^"]+)"\)\s*\{\s*$} $line -> name]} {
+    set pending [dict exists $data_ports $name]
+  } elseif {$pending} {
+    if {![regexp {^(\s*)direction : input;\s*$} $line -> indent]} {
+      utl::error FLW 981 "data input pin without direction input next in $view: $line"
+    }
+    lappend out "${indent}max_transition : $::lane_view_edge;"
+    incr limited
+    set pending 0
+  }
+}
+if {$limited != [dict size $data_ports]} {
+  utl::error FLW 980 "max_transition set on $limited of [dict size $data_ports] data inputs in $view"
+}
+set fh [open $view w]
+puts -nonewline $fh [join $out \n]
+close $fh
+puts "View $view: max_transition $::lane_view_edge on $limited data inputs"
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(LANE_ABSTRACT_DIR)/cte_lane.lef
 }
