@@ -1,17 +1,17 @@
 port,direction,bits,budget_ns,setup_u_lane0_ns,setup_u_lane1_ns,setup_u_lane2_ns,setup_u_lane3_ns,hold_u_lane0_ns,hold_u_lane1_ns,hold_u_lane2_ns,hold_u_lane3_ns
-in_valid,input,1,6.5,1.822424,-0.036267,0.862865,0.593195,0.387142,0.880819,0.911964,1.168265
-in_data,input,128,6.5,2.49483,0.246398,2.469396,-0.106237,0.310292,0.665713,0.361894,0.773863
-in_ready,output,1,6.5,2.414776,0.320318,0.58368,-0.036267,0.712977,1.405324,1.33438,1.801561
-out_valid,output,1,4.0,0.927423,3.108429,0.024461,1.268963,1.257738,0.688504,1.729645,1.342536
-out_data,output,128,4.0,4.981993,6.099852,5.683433,6.164022,0.354421,0.378716,0.345674,0.350957
-out_ready,input,1,4.0,2.014281,3.940205,-0.550566,1.852421,1.088984,0.491909,1.911687,1.253824
-bin_valid,input,1,4.0,1.917087,4.321791,0.280102,2.347556,1.137666,0.392319,1.809644,1.147395
-bin_data,input,160,4.0,5.468207,6.374434,4.550039,5.867537,0.221973,0.086525,0.220716,0.335931
-mag_valid,output,1,4.0,4.663412,,6.735673,,0.778343,,0.657333,
-mag_data,output,84,4.0,6.27283,6.732675,6.106003,6.177992,0.370343,0.367627,0.456459,0.363404
-ctl_start,input,1,5.0,5.885197,5.50992,4.244651,0.824871,0.588175,0.650348,1.199065,2.079965
-ctl_stop,input,1,5.0,3.515653,6.516047,0.845154,3.171828,1.264996,0.294207,2.443258,1.826848
-ctl_frames,input,16,5.0,3.386106,5.719308,0.681294,3.411388,0.823309,0.24012,1.699568,0.950443
-ctl_busy,output,1,5.0,5.017766,6.491903,3.176111,4.428394,1.200733,0.665239,1.839852,1.495876
-ctl_done,output,1,5.0,4.006848,5.959733,3.5334,3.891532,1.276736,0.772627,1.64813,1.455457
-rst_n,input,1,5.0,0.603096,2.741714,4.647237,6.090772,2.486936,1.678257,0.89583,0.500567
+in_valid,input,1,6.5,2.010249,0.672792,0.339195,-0.172858,0.44616,0.913582,1.256918,1.535613
+in_data,input,128,6.5,2.991674,2.046741,2.876365,2.311218,0.365818,0.652958,0.417104,0.638654
+in_ready,output,1,6.5,2.145375,0.188324,0.183978,0.326212,0.614307,1.244833,1.308375,1.526134
+out_valid,output,1,4.0,1.451232,3.285951,-0.475694,1.287459,1.127534,0.469252,1.86296,1.345875
+out_data,output,128,4.0,5.872774,6.808378,5.866413,6.393027,0.083414,0.160456,0.076043,0.148457
+out_ready,input,1,4.0,2.74546,4.107811,0.461525,1.983811,1.002127,0.581352,1.825561,1.341444
+bin_valid,input,1,4.0,2.805837,4.169709,0.946334,2.324361,0.971957,0.522063,1.702817,1.215581
+bin_data,input,160,4.0,4.665946,5.45289,5.328793,5.438978,0.431347,0.613982,0.44297,0.56009
+mag_valid,output,1,4.0,5.294896,,6.70147,,0.487922,,0.469888,
+mag_data,output,84,4.0,6.514622,7.444664,6.726284,6.819571,0.137072,0.073816,0.268476,0.123463
+ctl_start,input,1,5.0,4.28475,4.880824,2.685504,0.781452,1.075066,0.943615,1.681795,2.227648
+ctl_stop,input,1,5.0,4.912352,5.824924,1.113407,1.742571,1.081428,0.720396,2.579089,2.365917
+ctl_frames,input,16,5.0,4.007157,5.170996,0.824815,1.366907,0.734808,0.321477,1.480806,1.081138
+ctl_busy,output,1,5.0,5.103011,6.748096,4.154677,4.620533,0.972987,0.359888,1.601484,1.235348
+ctl_done,output,1,5.0,4.540096,6.334854,3.670635,4.064081,1.049387,0.525154,1.578287,1.316841
+rst_n,input,1,5.0,2.21748,2.968081,5.121754,5.676014,2.010192,1.678984,0.834047,0.68481

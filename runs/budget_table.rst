@@ -14,16 +14,16 @@ where the hold column gives the worst of the four instances.
 Before rebudget
 ---------------
 
-The figures were made by ``make budget-table`` at commit ``37b2287``. The netlists and
+The figures were made by ``make budget-table`` at commit ``4322c94``. The netlists and
 parasitics were the final views from signoff, with propagated clocks.
 The inputs were:
 
 * ``build/signoff/cte_lane/layout/final.v`` (md5 ``dcc03263febb5bf5caa7d25a711b6ea9``)
-* ``build/signoff/cte_top/layout/final.v`` (md5 ``e95c3344af1f5bb685ce1dfc1843645f``)
+* ``build/signoff/cte_top/layout/final.v`` (md5 ``211a380c4cade60c9814ae892f528de8``)
 * ``build/signoff/cte_lane/parasitics/fast_1p32V_m40C.spef`` (md5 ``8b85a4cf8ad75cc8bda782a8c7d130b2``)
 * ``build/signoff/cte_lane/parasitics/slow_1p08V_125C.spef`` (md5 ``7f5fa76a510ef3ab6d8a5de357142ec5``)
-* ``build/signoff/cte_top/parasitics/fast_1p32V_m40C.spef`` (md5 ``8c0e70037bb4a50b92300d0b48ae07b4``)
-* ``build/signoff/cte_top/parasitics/slow_1p08V_125C.spef`` (md5 ``62b2d561ddd3d65892ba978e6e5eff6f``)
+* ``build/signoff/cte_top/parasitics/fast_1p32V_m40C.spef`` (md5 ``77c569d2e33494cad0e33876bfec0ecc``)
+* ``build/signoff/cte_top/parasitics/slow_1p08V_125C.spef`` (md5 ``652bdad70feb9689321174875847d3aa``)
 * ``constraints/cte_top_func.sdc`` (md5 ``7b4dc186f447782c2513f3dd64ac46a1``)
 * ``constraints/cte_lane_func.sdc`` (md5 ``de8eb9150793d235a74296047e7ca5f5``)
 
@@ -43,145 +43,145 @@ The inputs were:
      - input
      - 1
      - 6.5
-     - 1.822
-     - -0.036
-     - 0.863
-     - 0.593
-     - 0.387
+     - 2.010
+     - 0.673
+     - 0.339
+     - -0.173
+     - 0.446
    * - ``in_data``
      - input
      - 128
      - 6.5
-     - 2.495
-     - 0.246
-     - 2.469
-     - -0.106
-     - 0.310
+     - 2.992
+     - 2.047
+     - 2.876
+     - 2.311
+     - 0.366
    * - ``in_ready``
      - output
      - 1
      - 6.5
-     - 2.415
-     - 0.320
-     - 0.584
-     - -0.036
-     - 0.713
+     - 2.145
+     - 0.188
+     - 0.184
+     - 0.326
+     - 0.614
    * - ``out_valid``
      - output
      - 1
      - 4.0
-     - 0.927
-     - 3.108
-     - 0.024
-     - 1.269
-     - 0.689
+     - 1.451
+     - 3.286
+     - -0.476
+     - 1.287
+     - 0.469
    * - ``out_data``
      - output
      - 128
      - 4.0
-     - 4.982
-     - 6.100
-     - 5.683
-     - 6.164
-     - 0.346
+     - 5.873
+     - 6.808
+     - 5.866
+     - 6.393
+     - 0.076
    * - ``out_ready``
      - input
      - 1
      - 4.0
-     - 2.014
-     - 3.940
-     - -0.551
-     - 1.852
-     - 0.492
+     - 2.745
+     - 4.108
+     - 0.462
+     - 1.984
+     - 0.581
    * - ``bin_valid``
      - input
      - 1
      - 4.0
-     - 1.917
-     - 4.322
-     - 0.280
-     - 2.348
-     - 0.392
+     - 2.806
+     - 4.170
+     - 0.946
+     - 2.324
+     - 0.522
    * - ``bin_data``
      - input
      - 160
      - 4.0
-     - 5.468
-     - 6.374
-     - 4.550
-     - 5.868
-     - 0.087
+     - 4.666
+     - 5.453
+     - 5.329
+     - 5.439
+     - 0.431
    * - ``mag_valid``
      - output
      - 1
      - 4.0
-     - 4.663
+     - 5.295
      - no path
-     - 6.736
+     - 6.701
      - no path
-     - 0.657
+     - 0.470
    * - ``mag_data``
      - output
      - 84
      - 4.0
-     - 6.273
-     - 6.733
-     - 6.106
-     - 6.178
-     - 0.363
+     - 6.515
+     - 7.445
+     - 6.726
+     - 6.820
+     - 0.074
    * - ``ctl_start``
      - input
      - 1
      - 5.0
-     - 5.885
-     - 5.510
-     - 4.245
-     - 0.825
-     - 0.588
+     - 4.285
+     - 4.881
+     - 2.686
+     - 0.781
+     - 0.944
    * - ``ctl_stop``
      - input
      - 1
      - 5.0
-     - 3.516
-     - 6.516
-     - 0.845
-     - 3.172
-     - 0.294
+     - 4.912
+     - 5.825
+     - 1.113
+     - 1.743
+     - 0.720
    * - ``ctl_frames``
      - input
      - 16
      - 5.0
-     - 3.386
-     - 5.719
-     - 0.681
-     - 3.411
-     - 0.240
+     - 4.007
+     - 5.171
+     - 0.825
+     - 1.367
+     - 0.321
    * - ``ctl_busy``
      - output
      - 1
      - 5.0
-     - 5.018
-     - 6.492
-     - 3.176
-     - 4.428
-     - 0.665
+     - 5.103
+     - 6.748
+     - 4.155
+     - 4.621
+     - 0.360
    * - ``ctl_done``
      - output
      - 1
      - 5.0
-     - 4.007
-     - 5.960
-     - 3.533
-     - 3.892
-     - 0.773
+     - 4.540
+     - 6.335
+     - 3.671
+     - 4.064
+     - 0.525
    * - ``rst_n``
      - input
      - 1
      - 5.0
-     - 0.603
-     - 2.742
-     - 4.647
-     - 6.091
-     - 0.501
+     - 2.217
+     - 2.968
+     - 5.122
+     - 5.676
+     - 0.685
 
 The same figures, with hold for each instance, are in ``budget_table.csv``.

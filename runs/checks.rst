@@ -275,3 +275,49 @@ and the lane's ECO database, with the parasitics extracted beside each:
   (15,445 flops, 1,273 shift cycles);
 * idle power: PASS, 8.463 mW idle against 238.093 mW on the workload, 3.6% (limit 15%),
   typical corner.
+
+Top rebuilt on views with an input-edge limit
+---------------------------------------------
+
+``make signoff`` from a clean checkout of commit ``4322c94`` ran these checks on its own
+ECO databases of both levels (the top's DEF is the same as the work tree's, md5
+``f0317e0e``; ``runs/cte_top_route.rst``), with the parasitics extracted beside each:
+
+* four-state: PASS, 26 control outputs known after reset;
+* scan flush: PASS, 4 lane chains (761 shift cycles) and 21 top chains (1,273 shift
+  cycles);
+* idle power: PASS, 8.393 mW idle against 240.578 mW on the workload, 3.5% (limit 15%),
+  typical corner.
+
+Antennas at the lanes' edges, with the stricter deck
+----------------------------------------------------
+
+Sign-off's antenna check does not see antennas across a hardened block's edge. The
+kit's antenna deck was copied to ``/tmp`` and edited as the sign-off tool's notes on
+closing give it (diodes credited only above 0.16 um2, no other diode credit), and run by
+hand with KLayout (``-rd threads=2``) on the top's GDS; the deck is not in the
+repository and no make target runs it. Each gate is reported as two polygons; the table
+counts polygons.
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - polygons over 200
+     - over 220
+     - worst ratio
+   * - second ECO (``37b2287``)
+     - 48
+     - 14
+     - 295.1 (Metal4, inside ``u_lane1`` at 2619.5, 2400.9)
+   * - rebuilt top (``4322c94``)
+     - 28
+     - 10
+     - 257.4 (Metal2, inside ``u_lane0`` at 1014.4, 2429.6)
+
+Every reported gate lies inside a lane, most near its pin edge, where a top net meets
+the lane's first gate. A ratio up to 220 against the rule's 200 may stand by the same
+notes; the gates above 220 do not, and stay open: no diode or buffer has been added
+for them. Some gates inside ``u_lane2`` (for example 225.7 at 1373.7, 720.8) read the
+same in both GDS files, which suggests nets of the lane that the top's routing does not
+change; why only ``u_lane2`` shows them was not looked into.

@@ -271,3 +271,100 @@ view; it stands in ``signoff/pending``. Not rerun after listing.
 After the row was removed, ``signoff run signoff/cte_top.toml --only antenna`` and
 ``--only slack`` (own ``--out`` folders, same database) gave PASS for antenna and OPEN for
 slack under its pending row.
+
+Rebuild on views with an input-edge limit
+-----------------------------------------
+
+The views' setup arcs are scalar and had been taken at an ideal input edge, while the top
+drove ``u_lane2/out_ready`` with 0.95 ns edges. From commit ``4322c94`` the views are
+written with a 0.3 ns input edge for setup (an ideal one for hold) and give every data
+input that edge as its ``max_transition``, so that the top's repair and sign-off hold the
+edges to it (slow view: setup arcs 0.12 to 0.15 ns larger, hold arcs and
+clock-to-output unchanged). ``make top-eco`` then rebuilt the top from synthesis on
+these views; its tree is now balanced to the views' 2.066 ns lane tree
+(FLW-0984: lane clock pins 1.751 to 1.847 ns, the top's flops at 3.864 ns at slow).
+The routed database, ECO and GDS of ``make signoff`` from a clean checkout of the same
+commit are the same (DEF and netlists of the ECO identical, md5 ``f0317e0e…`` for the
+DEF), so the figures below hold for both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - clock tree
+     - 29 clock pins over 120 ps got a leaf buffer (FLW-0987); setup repair after the
+       tree ended at -0.109 ns, hold at +0.050 ns (1,056 hold buffers)
+   * - global route
+     - no overflow on any layer or strip region; -1.39 ns on estimates, worst the
+       enable of ``u_column.u_gate_spare.u_cell_south_west`` from ``col_ready``
+   * - detailed route
+     - 0 violations, 21 minutes at 8 threads
+   * - flow's final report
+     - setup +0.12 ns; 351 slew violations of the flow's 1.0 ns limit (lane outputs and
+       clock-gate enables), no lane input over its 0.3 ns
+   * - ECO
+     - 435 slew violations: 30 resized, 278 buffers in 410 nets; setup repair at
+       ``u_lane3/in_valid`` from -0.213 to +0.036 ns on estimates (RSZ-0062 against its
+       0.05 ns margin); 187 hold buffers; 1,006 nets routed again; antenna rounds 34,
+       5, 2, 1, 1 nets, then ``strip_feed_924710`` resized to ``sg13g2_buf_16`` and
+       none left
+   * - ECO's final report
+     - setup -0.16 ns (``rfft_valid`` to ``u_lane3``), 184 slew violations of the flow's
+       1.0 ns limit, none of a lane input's 0.3 ns
+
+``signoff run signoff/cte_top.toml -j 4 --record`` on this database (work tree at
+``4322c94``, 47 minutes) ended::
+
+   FAIL  drc          3 of 4 items passed, 2802 s
+           fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (2154.24, 2601.31) in cte_top
+   OPEN  slack        38 of 39 items passed, 603 s
+           fail setup/func/slow_1p08V_125C: -0.45955 ns (at least 0), u_lane2/out_valid to u_column.u_gate_spare.u_cell_south_west/GATE; 2 of 11011 endpoints miss, by 0.7932 ns in all
+   FAIL  clocks       14 of 16 items passed, 997 s
+           fail port_skew/func/slow_1p08V_125C/clk: 0.827 ns (at most 0.5), u_bins.lane_bin_data[130]$_DFF_P_/CLK at 4.652, mean 3.825; 10 of 1305 port registers over
+           fail port_skew/func/typ_1p20V_25C/clk: 0.56167 ns (at most 0.5), u_bins.lane_bin_data[130]$_DFF_P_/CLK at 2.987, mean 2.426; 6 of 1305 port registers over
+   PASS  antenna      1 of 1 items passed, 126 s
+   PASS  lvs          10 of 10 items passed, 578 s
+   SIGNOFF FAIL cte_top (not signed off): 27 passed; failed: drc, clocks; open: slack; not applicable: frozen, rebuilt, faults, record
+
+(the slack row was then the earlier pending row, whose text no longer fits; the rows
+now stand for each of the four misses.) What each miss is, read from the reports:
+
+* ``u_lane2/out_ready``, the earlier miss, now has +0.462 ns in flat timing: the edge
+  limit did what it was for.
+* Setup, -0.460 ns: ``u_lane2/out_valid`` reaches the north strip's ``and2``/``nand4``
+  that form the spare entry's enable, which then returns to the clock gate cloned into
+  the south-west region over two long wires (``wire25456`` to ``wire25455``, 0.73 ns,
+  and ``wire25454`` to ``wire25453``, 0.67 ns, each an ``sg13g2_buf_8`` into about
+  0.5 pF). The ECO timed this path as met on its estimates. The second endpoint is
+  ``rfft_valid`` to ``u_lane3/in_valid`` (-0.334 ns).
+* Port skew: ten registers of ``u_bins.lane_bin_data`` sit behind leaf buffers that the
+  clock script adds where a clock pin stays over 120 ps (``clock_leaf_27``,
+  ``sg13g2_buf_4``, 0.39 ns on ``lane_bin_data[130]``), at the end of long leaf wires.
+  The fast corner passes (0.407 ns).
+* DRC: one Metal2 spacing error at (2154.24, 2601.31) between pins of ``_07700_``
+  (``sg13g2_a21o_1``) and ``_07699_`` (``sg13g2_inv_1``); the router's check reported
+  none.
+
+None of the four was mended in this session: each needs a change to the flow or an ECO
+stage and another sign-off run, for which the session had no time left. The second ECO's databases stay in ``build/cte_top_eco2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func
+     - slow -0.460 ns, typical +1.952, fast +3.164; shift slow +2.482
+   * - hold slack, worst (func, fast)
+     - +0.026 ns
+   * - port skew, worst
+     - 0.827 ns slow, 0.562 typical, 0.407 fast
+   * - clock-pin slew
+     - 81 ps (limit 150)
+   * - static drop
+     - 0.312% VSS, 0.168% VDD (limit 1.5%)
+   * - power on the workload
+     - 350.0 mW, 279.2 mW of it in the four lanes
+   * - cells placed, cell area
+     - 28,466, 656,218 um2

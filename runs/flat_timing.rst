@@ -223,6 +223,61 @@ with a 0.48 ns edge, and the view's setup holds for a sharp one. ``in_valid`` of
 contexts: latest sink 4.062 ns (``u_lane1/u_write.bank_data[92]``) at the slow corner,
 1.881 ns at the fast one, against 5.1 ns.
 
+Final views after the top's rebuild
+-----------------------------------
+
+``make flat-timing``, ``make clock-insertion`` and ``make budget-table`` at commit
+``4322c94`` on the final views of the top rebuilt from synthesis on the lane's views
+with their 0.3 ns input-edge limit (``runs/cte_top_route.rst``, section Rebuild on views
+with an input-edge limit) and of the lane's sign-off run: the netlists
+``build/signoff/cte_top/layout/final.v`` (md5 ``211a380c``) and
+``build/signoff/cte_lane/layout/final.v`` (md5 ``dcc03263``, the same lane) with each
+run's SPEF at the slow and fast corners, clocks propagated. The per-pin figures are in
+``runs/budget_table.rst``, still before rebudget; the table of the second ECO is in the
+history of that file (commit ``aa9e496``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - context
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - failing endpoints
+     - hold WNS (ns)
+   * - func, slow
+     - -0.476
+     - -1.866
+     - 16
+     - +0.046
+   * - func, fast
+     - +3.250
+     - 0
+     - 0
+     - -0.013 (3 endpoints, TNS -0.036)
+   * - shift, slow
+     - +2.482
+     - 0
+     - 0
+     - +0.046
+   * - shift, fast
+     - +6.917
+     - 0
+     - 0
+     - -0.013 (3 endpoints, TNS -0.036)
+
+``u_lane2/out_ready``, the worst pin before, now has +0.462 ns. The worst setup path is
+the top's own miss, ``u_lane2``'s ``out_valid`` register to the enable of the south-west
+spare clock gate (-0.476 ns; the top's sign-off reads -0.460 ns), followed by
+``rfft_valid`` into ``u_lane3`` (-0.173 ns at ``u_read.credit_count[2]``, 15 endpoints).
+The hold misses are top-only paths from ``bin_data`` inputs to
+``u_bins.lane_bin_data[289]``, ``[383]`` and ``[294]``, which the top's sign-off passes
+(its worst hold is +0.026 ns elsewhere). The input delay counts from the mean clock
+arrival at the registers, and in flat timing the lanes' own registers enter that mean;
+that this moves the reference is likely but was not checked. Clock insertion passes in all four contexts: latest sink 4.885 ns
+(``u_bins.lane_bin_data[130]``, behind a leaf buffer, the same register that fails the
+port skew) at the slow corner and 2.156 ns at the fast one, against 5.1 ns; the lanes'
+latest sinks are 3.717 to 3.797 ns at slow.
+
 Placed estimates
 ----------------
 
@@ -429,7 +484,7 @@ to show the same fault, so the lane's clock buffers should get names of their ow
 Not done
 --------
 
-No figure here comes from final views or extracted parasitics. The flat timing, the budget
-table and the insertion check must be run again with ``TIMING_SOURCE=signoff`` once signoff
-has written both levels' final netlists and parasitics. The lane's tree was taken before its
-timing repair, and the lanes carry no hold repair in the placed databases.
+The sections from Placed estimates on were made on placed databases, before any final
+view existed; the sections Final views, Final views after the second top ECO and Final
+views after the top's rebuild hold the figures from final views. The lanes' budgets have
+not been set again (the "after rebudget" column).

@@ -191,3 +191,25 @@ table give the tool's own lines, the diagnosis and what followed.
      - 0
      - 0
      - 627,082
+   * - top
+     - second ECO on the lane's views written with their wires, whole sign-off
+       (``cte_top_route.rst``)
+     - 37b2287
+     - sign-off, FAIL (slack, 1 endpoint)
+     - -0.114
+     - -0.114
+     - +0.030
+     - 0
+     - 0
+     - 628,370
+   * - top
+     - rebuilt from synthesis on the lane's views with a 0.3 ns input-edge limit, ECO,
+       whole sign-off (``cte_top_route.rst``)
+     - 4322c94
+     - sign-off, FAIL (drc 1, port skew 0.827 ns), slack open
+     - -0.460
+     - -0.793
+     - +0.026
+     - 0
+     - 1
+     - 656,218

@@ -21,30 +21,30 @@ these in a 2 x 2 array with 50 um channels and strips of top logic north and sou
 Every figure names the commit whose files made it and the run or record it comes
 from; figures from placement or an interim abstract are estimates. The design is
 **not signed off**. The lane's whole sign-off run on its ECO database gives SIGNOFF
-PASS. The top's latest whole sign-off run (second ECO, on the lane's views rewritten with
-their wires) fails slack, which misses setup by 0.114 ns at one endpoint; antenna passes
-on the design, and the run failed that check only on its pending row, which was stale and
-has been removed (figures in `runs/signoff.csv`). Flat timing across both levels misses
-setup in one of its four contexts by 0.551 ns.
+PASS. The top was rebuilt from synthesis on the lane's views with a 0.3 ns input-edge
+limit; its whole sign-off run fails drc (one Metal2 spacing error) and clocks (port skew
+0.827 ns at ten registers), and slack is open (setup -0.460 ns at two endpoints), each
+under a row of `signoff/pending` (figures in `runs/signoff.csv`). Flat timing across both
+levels misses setup in one of its four contexts by 0.476 ns and hold in two by 0.013 ns.
 
 | target | limit | measured | commit, run | status |
 |---|---|---|---|---|
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | 70b31c5, `signoff run signoff/cte_lane.toml -j 6` (`runs/lane_route.rst`) | met at the lane |
 | core clock, lane, slow corner with OCV | 10 ns, slack >= 0 | setup +0.233 ns, hold +0.063 ns (fast) | 28d05dc, lane sign-off after ECO (`runs/lane_route.rst`) | met at the lane |
-| core clock, top | 10 ns, slack >= 0 | setup -0.114 ns at one endpoint (func, slow; u_column.lane_ready to u_lane2 out_ready), every other mode and corner met; hold +0.030 ns (fast). First views: +0.155 / +0.029 | 37b2287, top sign-off after the second ECO (`runs/cte_top_route.rst`) | open: setup |
-| flat timing, four contexts | slack >= 0 | func/slow setup -0.551 ns (92 endpoints: top's u_column.lane_ready to u_lane2 out_ready, and u_lane0 in_valid -0.036 ns); func/fast, shift/slow, shift/fast met; hold met in all four. First views: -1.116 ns | 37b2287 top second ECO, 70b31c5 lane, final views (`runs/flat_timing.rst`, `runs/budget_table.rst`; first views `runs/budget_table_first.rst`) | open: top drives lane inputs with slow edges; budgets to be set again |
+| core clock, top | 10 ns, slack >= 0 | setup -0.460 ns at two endpoints (func, slow): u_lane2 out_valid to the enable of the south-west spare clock gate, and rfft_valid to u_lane3 in_valid (-0.334 ns); every other mode and corner met; hold +0.026 ns (fast). Second ECO before the rebuild: -0.114 / +0.030 | 4322c94, top sign-off after the rebuild on views with an input-edge limit (`runs/cte_top_route.rst`) | open: setup |
+| flat timing, four contexts | slack >= 0 | func/slow setup -0.476 ns (16 endpoints: the top's own miss above, and rfft_valid into u_lane3 -0.173 ns); func/fast and shift/fast hold -0.013 ns (3 endpoints, bin_data inputs to u_bins); shift/slow met. u_lane2 out_ready, -0.551 ns before the edge limit, now +0.462 ns | 4322c94 top rebuild, 70b31c5 lane, final views (`runs/flat_timing.rst`, `runs/budget_table.rst`; first views `runs/budget_table_first.rst`) | open: setup and hold; budgets to be set again |
 | sustained rate | 512 cycles a cube | 512 | 0820c82, bench `+test=workload` through `signoff --only bench` | met |
 | column-read latency | at most 7 cycles | 4 | 0820c82, same run | met |
-| clock insertion, pin to any flop or SRAM, derated | 5.1 ns | 4.062 ns latest (u_lane1), top's flops 3.348 to 4.016 ns, slow corner, both levels flat | 37b2287 top second ECO, 70b31c5 lane, `make clock-insertion` (`runs/flat_timing.rst`) | met |
+| clock insertion, pin to any flop or SRAM, derated | 5.1 ns | 4.885 ns latest (the top's u_bins.lane_bin_data[130], behind a leaf buffer), lanes' flops and SRAMs at most 3.797 ns, slow corner, both levels flat | 4322c94 top rebuild, 70b31c5 lane, `make clock-insertion` (`runs/flat_timing.rst`) | met |
 | idle standard-cell power | at most 15% of sustained | 3.6% (8.463 of 238.093 mW, typical corner, final netlists with their SPEF) | 37b2287 top second ECO database, `make idle-power` (`runs/checks.rst`) | met |
 | lane outline | at most 2:1, 53% starting utilization | 1701.12 x 1065.96 um die (1,813,326 um2), 1.60:1, 52.5% | 900ecf4 RTL, be3211b flow, `scripts/check_floorplan.tcl` on the lane's floorplan | met, frozen |
 | top outline | 1.3:1, channels at most 50 um | 3642.72 x 2801.92 um die (10,206,610 um2), 1.300:1, channels 49.92 and 50.00 um, strips 360 um north and 260 um south | 4c99e18, `scripts/check_floorplan.tcl` on the placed top (`runs/cte_top_place.rst`) | met, frozen |
 | strip routing | no overflow | 0 on every layer at global route, north strip 360 um; detailed route 0 violations | ce5b3ec to f55e862, top global and detailed route (`runs/cte_top_route.rst`) | met |
-| static IR drop | 1.5% a level | lane 0.062% (VDD), 0.045% (VSS); top 0.337% | 28d05dc lane sign-off; 37b2287 top sign-off | met |
+| static IR drop | 1.5% a level | lane 0.062% (VDD), 0.045% (VSS); top 0.312% (VSS), 0.168% (VDD) | 28d05dc lane sign-off; 4322c94 top sign-off | met |
 | lane DRC, LVS, antennas | clean | 0, clean, 0 | 28d05dc, lane sign-off | met |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks passed, slack failed (setup -0.114 ns, one endpoint), antenna passed on the design (it failed only on its stale pending row, since removed) | 37b2287, `signoff run signoff/cte_top.toml -j 8 --record` on the second ECO (`runs/cte_top_route.rst`) | open: setup |
-| top DRC, LVS, antennas | clean | 0, clean, 0 | 37b2287, top sign-off | met |
-| top clocks | port registers within 0.5 ns of the mean, clock-pin slew at most 150 ps | 0.430 ns, 81 ps | 37b2287, top sign-off | met |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks passed; drc failed (one Metal2 spacing error), clocks failed (port skew), slack open (setup -0.460 ns at two endpoints) | 4322c94, `signoff run signoff/cte_top.toml -j 4 --record` on the rebuilt top's ECO database (`runs/cte_top_route.rst`) | open: drc, clocks, setup |
+| top DRC, LVS, antennas | clean | 1 (M2.b at 2154.24, 2601.31), clean, 0 | 4322c94, top sign-off | open: DRC |
+| top clocks | port registers within 0.5 ns of the mean, clock-pin slew at most 150 ps | 0.827 ns slow, 0.562 ns typical (10 and 6 of 1,305 registers over, u_bins.lane_bin_data behind leaf buffers), 0.407 ns fast; 81 ps | 4322c94, top sign-off | open: port skew |
 | lane cells | about 15,000 | 19,443 logic cells at 8 CORDIC iterations (no value in 8 to 14 comes nearer) | 311d7cb, `runs/cells_cte_lane.rst` | over the estimate |
 | top's own cells | about 15,000 | 15,692 logic cells at first synthesis (area script); 10,400 on the frozen netlist (speed script) | 311d7cb and 900ecf4, `runs/cells_cte_top.rst` | met |
 | coverage | 90% lines and branches | lane 100% / 100%, top 100% / 99.4% | acd0262, `signoff --only coverage` | met |
@@ -86,13 +86,11 @@ Verilog, KLayout, Python 3 and GNU make, and the IHP SG13G2 kit in `$PDK_ROOT/ih
 | `make signoff` | both levels to GDS with their ECOs, the whole sign-off of each, and the project's own checks (four-state reset, scan flush, idle power, flat timing, budget table, clock insertion, floorplan) |
 
 `build/` holds every result and is never committed; `make` rebuilds it from the committed files.
-`make signoff` as one command has not yet been run from a clean checkout. Its steps were run
-one by one in the work tree, each stage from the one before (the lane's at 70b31c5, the
-top's at ce5b3ec to fb294ea, and the top's second ECO at 37b2287 on the routed database of
-fb294ea's flow with the lane's rewritten views), and their records are in `runs/`. From a
-clean checkout the top's flow would run from synthesis on the rewritten views, which
-gives a different routed database from the one recorded. The lane's sign-off runs beside
-the top's flow in that target.
+`make signoff` ran once from a clean checkout of 4322c94 (2 h 51 min, `runs/make_signoff.rst`):
+the lane signs off, the top fails drc, clocks and record with slack open, and flat timing
+fails; every other own check passes. The top's routed database it built is the same as the
+work tree's, whose sign-off is recorded in `runs/cte_top_route.rst`. The lane's sign-off
+runs beside the top's flow in that target.
 
 ## Layout of the repository
 
