@@ -346,6 +346,18 @@ now stand for each of the four misses.) What each miss is, read from the reports
   (``sg13g2_a21o_1``) and ``_07699_`` (``sg13g2_inv_1``); the router's check reported
   none.
 
+A session of OpenROAD on the ECO database, run by hand (its script is not in the
+repository), extracted the parasitics as ``flow/cte_lane/abstract.tcl`` does (the kit's
+cut resistances, capacitance times 1.12 for slow) and timed the slow corner: it gave
+-0.46 ns on the same path with the same stage delays as sign-off, so an ECO that times
+with such an extraction instead of placement estimates would see the miss. In that
+session both setup misses run through one long wire each that no buffer splits
+(``wire25456``, 0.53 pF, and ``rebuffer25545``, 0.56 pF, into ``place18773``, whose
+delay is 0.69 ns), and 310 pins exceed the flow's 1.0 ns transition limit (sign-off's
+limit is the kit's 2.507 ns, which they meet). The late port registers' leaf buffers
+see 0.24 to 0.33 ns edges: their common driver ``clkbuf_5_0_0_u_bins.bin_clk`` drives
+0.35 pF to six sinks spread along the lanes' bin pins.
+
 None of the four was mended in this session: each needs a change to the flow or an ECO
 stage and another sign-off run, for which the session had no time left. The second ECO's databases stay in ``build/cte_top_eco2``.
 
