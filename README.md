@@ -81,7 +81,7 @@ Verilog, KLayout, Python 3 and GNU make, and the IHP SG13G2 kit in `$PDK_ROOT/ih
 | `make bench` | the bench on the RTL through `signoff`, both levels |
 | `make lane-place`, `make top-place` | each level through detailed placement, under `build/` |
 | `make top-cts`, `make top-grt`, `make top-final` | the top through its own clock tree, global route, and detailed route to GDS |
-| `make top-eco` | the top's ECO on its routed database, under `build/cte_top/eco` (the database that is signed off) |
+| `make top-eco` | the top's ECO on its routed database, under `build/cte_top/eco` (the database that sign-off reads) |
 | `make lane-eco`, `make lane-abstract` | the lane to GDS with its ECO, and its LEF and Liberty for the top |
 | `make signoff` | both levels to GDS with their ECOs, the whole sign-off of each, and the project's own checks (four-state reset, scan flush, idle power, flat timing, budget table, clock insertion, floorplan) |
 
