@@ -328,7 +328,9 @@ DEF), so the figures below hold for both.
    SIGNOFF FAIL cte_top (not signed off): 27 passed; failed: drc, clocks; open: slack; not applicable: frozen, rebuilt, faults, record
 
 (the slack row was then the earlier pending row, whose text no longer fits; the rows
-now stand for each of the four misses.) What each miss is, read from the reports:
+now stand for each of the four misses. ``signoff run signoff/cte_top.toml --only
+slack,clocks,drc -j 6`` with its own ``--out`` on the same database then gave OPEN for all
+three under the new rows, 48 minutes.) What each miss is, read from the reports:
 
 * ``u_lane2/out_ready``, the earlier miss, now has +0.462 ns in flat timing: the edge
   limit did what it was for.
