@@ -135,6 +135,43 @@ proc loads {pin} {
   return $count
 }
 
+# Leaf pins inside the lane that the net at a lane pin reaches
+proc inner_loads {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || [$pin net] eq "NULL"} {
+    return {}
+  }
+  set lane [file dirname $name]
+  set found {}
+  set others [[$pin net] connected_pin_iterator]
+  while {[$others has_next]} {
+    set other [$others next]
+    if {[$other is_load] && ![$other is_hierarchical] && [string match "$lane/*" [get_full_name $other]]} {
+      lappend found $other
+    }
+  }
+  $others finish
+  return $found
+}
+
+# Reference pins of the port delays, as the timer holds them
+proc budget_references {} {
+  set handle [file tempfile file]
+  close $handle
+  write_sdc -no_timestamp $file
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  file delete $file
+  set references {}
+  foreach {match name} [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+    dict set references $name 1
+  }
+  set references [lsort [dict keys $references]]
+  set inside [lsearch -all -inline -regexp $references {^u_lane[0-9]+/}]
+  return [list $references $inside]
+}
+
 # Constraints, as sign-off reads them: tree built, clocks propagated, on-chip variation.
 # Placed databases have no tree yet, and a clock net of some thousand sinks is then
 # timed as one wire, so their estimates keep the clocks ideal, as the flows do there.
@@ -146,8 +183,34 @@ puts "$flat_tool: clocks $clocks"
 read_parasitics
 set sdc [input FLAT_SDC]
 set ::clock_tree_built [expr {$clocks eq "propagated"}]
+
+# The top's port budgets count from the mean clock arrival at the top's own
+# registers, as at the top's sign-off, where each lane is a macro. The lanes'
+# clock entries are cut while the SDC measures that mean, so that their flops
+# and SRAMs stay out of it.
+set lane_clock_cells {}
+foreach lane $lanes {
+  foreach pin [inner_loads $lane/clk] {
+    lappend lane_clock_cells [$pin instance]
+  }
+}
+if {![llength $lane_clock_cells]} {
+  stop "no cell inside the lanes is driven by their clk pins"
+}
+set_disable_timing $lane_clock_cells
 if {[catch {uplevel #0 [list source $sdc]} message]} {
   stop "cannot read $sdc: $message"
+}
+unset_disable_timing $lane_clock_cells
+
+# Every net is timed once before the SPEF is read again below, because a lane
+# net that the SDC's queries left untimed came out with about twice its
+# capacitance after the second read.
+sta::worst_slack_cmd max
+lassign [budget_references] references inside
+puts "$flat_tool: port budgets count from [join $references {, }]"
+if {[llength $inside]} {
+  stop "port budgets count from a register inside a lane: [join $inside {, }]"
 }
 foreach clock [all_clocks] {
   if {$clocks eq "propagated" && ![$clock is_virtual]} {
