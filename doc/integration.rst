@@ -1,122 +1,501 @@
 Fennimore-CTE integration notes
 ===============================
 
-Fennimore-CTE (``cte_top``) is delivered as a hardened block of about 3540 x 2720 um with
-four placed copies of the hardened lane ``cte_lane`` inside. It sits between the range FFT
-on its west edge, the Doppler FFT on its east edge, and the detector and the APB bus on its
-north edge. Clocks, resets and scan enter on the south edge. These notes give what the chip
-team must provide around it. The port behaviour and the register map are in the interface
-specification, and the floorplan and budgets in the design plan.
+Fennimore-CTE (``cte_top``) is a hardened block of 3642.72 x 2801.92 um. It holds four
+placed copies of the hardened lane ``cte_lane`` in a 2 x 2 array, and the top's own logic
+in a strip along the north edge and another along the south edge. It sits between the
+range FFT on its west edge and the Doppler FFT on its east edge, with the detector and the
+APB bus on its north edge. Clocks, resets and the test pins enter on the south edge. These
+notes give what the chip must provide around the block. Port behaviour and the register
+map are in the interface specification (*Fennimore-CTE interface*), and the floorplan,
+clocking and the arithmetic of the budgets in the design plan (*Fennimore-CTE design
+plan*).
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - place
+     - orientation
+     - lower left, upper right (um)
+   * - ``u_lane0``
+     - north-west
+     - R0
+     - (95.52, 1375.96), (1796.64, 2441.92)
+   * - ``u_lane1``
+     - north-east
+     - R0
+     - (1846.56, 1375.96), (3547.68, 2441.92)
+   * - ``u_lane2``
+     - south-west
+     - MX
+     - (95.52, 260.00), (1796.64, 1325.96)
+   * - ``u_lane3``
+     - south-east
+     - MX
+     - (1846.56, 260.00), (3547.68, 1325.96)
+
+The north strip is 360 um high and the south strip 260 um. The channels between the lanes
+are 49.92 um (vertical) and 50.00 um (horizontal) wide. Each lane has its pins on the edge
+that faces its strip, so the north lanes take rows, columns and bins from the north strip
+and the south lanes from the south strip. Signals are routed on Metal1 to Metal5 at both
+levels, and the supply grid takes TopMetal1 and TopMetal2.
+
+Pins
+----
+
+Signal pins are 0.20 x 0.72 um on Metal2 and Metal4 along the north and south edges, and
+0.72 x 0.20 um on Metal3 and Metal5 along the west and east edges. Positions below are
+taken from the final database and measured from the die's lower left corner. The buses of
+the north lanes (bits of lanes 0 and 1) sit at the height of the north strip, and those of
+the south lanes (lanes 2 and 3) at the height of the south strip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 14 42
+
+   * - edge
+     - pins
+     - layers
+     - position (um)
+   * - west
+     - ``rfft_valid``, ``rfft_ready``
+     - Metal5
+     - y = 2480.10 and 2479.26
+   * - west
+     - ``rfft_data[255:0]`` (lanes 0, 1)
+     - Metal3, Metal5
+     - y = 2447.3 to 2628.8
+   * - west
+     - ``rfft_data[511:256]`` (lanes 2, 3)
+     - Metal3, Metal5
+     - y = 87.8 to 254.9
+   * - east
+     - ``col_valid``, ``col_ready``, ``bin_valid``
+     - Metal3, Metal3, Metal5
+     - y = 2690.94, 2735.46 and 2601.90
+   * - east
+     - ``col_data[255:0]``, ``bin_data[319:0]`` (lanes 0, 1)
+     - Metal3, Metal5
+     - y = 2447.3 to 2764.9
+   * - east
+     - ``col_data[511:256]``, ``bin_data[639:320]`` (lanes 2, 3)
+     - Metal3, Metal5
+     - y = 5.5 to 254.9
+   * - north
+     - ``det_*`` and ``apb_*``, 209 pins
+     - Metal2 (6 ``det_*`` pins on Metal4)
+     - x = 1422.2 to 2221.0
+   * - south
+     - ``clk``, ``scan_en``, ``pclk``, ``rst_n``, ``test_mode``, ``presetn``
+     - Metal2
+     - x = 1692.00, 1692.96, 1760.16, 1863.84, 1864.80 and 1869.60
+   * - south
+     - ``scan_in[20:0]``, ``scan_out[20:0]``
+     - Metal2
+     - x = 1671.8 to 1970.4
+
+The pin regions are set in ``flow/cte_top/pins.tcl`` by edge and strip, and the placer
+picks the track within them, so positions can move by some microns after a rebuild. The
+list above was read with OpenROAD (``-threads 2``) from ``build/cte_top/eco/6_final.odb``.
+
+Supply
+------
+
+VDD and VSS are brought out as 37 horizontal TopMetal2 straps each, 2.2 um wide and
+3627.36 um long (x = 7.68 to 3635.04), at a pitch of 75.6 um a net. VSS straps are
+centred at y = 21.2 + 75.6 k and VDD straps at y = 59.0 + 75.6 k (k = 0 to 36).
+TopMetal2 is the kit's top metal, so the chip's grid joins the straps on TopMetal2 at their
+ends, 7.68 um inside the west and east edges, at the same pitch and offset. No other chip
+wiring may cross the block on TopMetal1 or TopMetal2. Inside the block the TopMetal2 straps
+feed TopMetal1 straps in the strips and the lanes' own TopMetal1 straps where they cross
+(``flow/cte_top/pdn.tcl``). The static drop
+from these straps is held to the specification's 3% per rail, shared out as 1.5% in the
+lanes and 1.5% at the top. Sign-off measured 0.312% (VSS) and 0.168% (VDD) at the top and
+0.062% (VDD) and 0.045% (VSS) in the lane.
 
 Clocks and resets
 -----------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 14 86
 
    * - pin
      - requirement
    * - ``clk``
-     - 100 MHz core clock, 0.3 ns setup and 0.05 ns hold uncertainty, running during reset
+     - 100 MHz core clock (10 ns), 0.3 ns setup and 0.05 ns hold uncertainty, running
+       during reset
    * - ``pclk``
-     - 50 MHz APB clock, asynchronous to ``clk``, 0.6 ns uncertainty, running during reset
+     - 50 MHz APB clock (20 ns), asynchronous to ``clk``, 0.6 ns uncertainty, running
+       during reset
    * - ``rst_n``
-     - active low, asynchronous assertion, low for at least 200 ns (20 ``clk`` cycles)
+     - core reset, active low, asserted asynchronously, low for at least 200 ns
+       (20 ``clk`` cycles)
    * - ``presetn``
-     - active low, asynchronous assertion, low for at least 200 ns (10 ``pclk`` cycles)
+     - APB reset, active low, asserted asynchronously, low for at least 200 ns
+       (10 ``pclk`` cycles)
 
-Both resets are synchronized inside the block, so they may be released at any time. Either
-can be asserted alone. An APB reset alone leaves a run going, and a core reset alone ends
-it and shows as STATUS.CORE_RESET. After a core reset, software must wait for
-STATUS.CORE_RESET to read 0 before it writes START, or the START ends with ``apb_pslverr``.
+Both resets are released through a synchronizer inside the block, so they may be released
+at any time, and one system reset of 200 ns serves both. Either can be asserted alone. An
+APB reset alone leaves a run going. A core reset alone ends the run and shows as
+STATUS.CORE_RESET, and software must wait for CORE_RESET to read 0 before it writes START,
+or the START ends with ``apb_pslverr``. The range FFT and the Doppler FFT must be reset
+with the core, from ``rst_n`` or a reset that covers it, because the block counts cube
+boundaries from the start of a run and has no frame marker. ``rst_n`` must then also be
+long enough for both FFTs.
 
-The range FFT and the Doppler FFT must be reset with the core, from the same ``rst_n`` or a
-reset that covers it. The block counts cube boundaries from the start of a run and has no
-frame marker, so a range FFT that keeps a part of a chirp across a core reset shifts every
-later row. ``rst_n`` must then also be long enough for both FFTs.
+The clock is 4.885 ns late at the latest sink (the top's ``u_bins.lane_bin_data[130]``)
+and at most 3.797 ns at the lanes' flops and SRAMs, at the slow corner with the 5% late
+derate, against the specification's 5.1 ns from the pin (fast corner 2.156 ns). These
+figures come from flat timing of both levels with their extracted parasitics, in the run
+record *Flat timing across both levels*, section Final views after the top's rebuild.
+
+Port budgets
+------------
+
+The block was closed to the budgets below in both modes, with a ``sg13g2_buf_4`` driving
+every input and 10 fF on every output. Every budget is the time allowed outside the block
+and counts from the mean clock arrival at the block's registers, not from the ``clk`` pin.
+For example, ``rfft_data`` must be valid 3.5 ns after the clock edge as the block's
+registers see it. The chip's clock tree should therefore clock the neighbours' registers
+at the same time as the block's, and any difference comes out of the budget. Hold was
+closed with 0 ns outside on every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 8 10 12 26
+
+   * - ports
+     - dir
+     - clock
+     - outside (ns)
+     - neighbour
+   * - ``rfft_valid``, ``rfft_data``
+     - in
+     - ``clk``
+     - 3.5
+     - range FFT, west
+   * - ``rfft_ready``
+     - out
+     - ``clk``
+     - 3.5
+     - range FFT, west
+   * - ``col_valid``, ``col_data``
+     - out
+     - ``clk``
+     - 4.0
+     - Doppler FFT, east
+   * - ``col_ready``, ``bin_valid``, ``bin_data``
+     - in
+     - ``clk``
+     - 4.0
+     - Doppler FFT, east
+   * - ``det_*``
+     - out
+     - ``clk``
+     - 5.5
+     - detector, north
+   * - ``apb_*``
+     - both
+     - ``pclk``
+     - 9.0
+     - APB bus, north
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - both
+     - ``clk``
+     - 2.5 (``func``), 10.0 (``shift``)
+     - tester, south
+   * - ``scan_in[20]``, ``scan_out[20]``
+     - both
+     - ``pclk``
+     - 5.0 (``func``), 10.0 (``shift``)
+     - tester, south
+   * - ``rst_n``, ``presetn``
+     - in
+     - none
+     - at most 10.0 from the pin to the registers it reaches, no hold check
+     - reset controller
+
+The constraints are ``constraints/cte_top_func.sdc`` and ``constraints/cte_top_shift.sdc``,
+with 5% early and late derates. The functional ports keep their budgets in the ``shift``
+mode, so the views of both modes agree. The crossings between ``clk`` and ``pclk`` are all
+synchronized inside the block and are bounded by one core cycle.
+
+Interfaces
+----------
 
 Range FFT
----------
+~~~~~~~~~
 
 Rows are taken over ``rfft_valid`` and ``rfft_ready``. ``rfft_ready`` never depends on
 ``rfft_valid`` in the same cycle, and it is 0 outside a run. The first row beat taken after
-a START must be chirp 0, range bins 0 to 3 of a cube. The range FFT receives ``rfft_ready``
-with 3.5 ns of the cycle left and must present ``rfft_valid`` and ``rfft_data`` within
-3.5 ns of the clock edge.
+a START must be chirp 0, range bins 0 to 3 of a cube.
 
-Doppler FFT contract
---------------------
+Doppler FFT
+~~~~~~~~~~~
 
 Columns leave over ``col_valid`` and ``col_ready``. ``col_valid`` and ``col_data`` hold
-until taken. Bins come back over ``bin_valid`` alone, without a ready.
+until taken. Bins come back over ``bin_valid`` alone, without a ready. The Doppler FFT must
+keep to these rules:
 
 * Exactly one bin beat for every column beat, in column order, with the same beat for all
   four lanes.
 * Any latency from 0 cycles (the bin beat in the cycle of its column's handshake) upwards,
   and the latency may vary.
 * At most 1,023 column beats outstanding.
-* A bin beat with no column outstanding is dropped. This covers bins that were in flight
-  across a core reset.
-* A run ends only when every column has its bin beat, so a Doppler FFT that stops
-  answering keeps the block busy until a core reset.
 
-Both directions have a 4.0 ns budget outside the block at the east pins.
+A bin beat with no column outstanding is dropped, which covers bins that were in flight
+across a core reset. A run ends only when every column has its bin beat, so a Doppler FFT
+that stops answering keeps the block busy until a core reset.
 
 Detector and APB
-----------------
+~~~~~~~~~~~~~~~~
 
 The detector stream has no ready, so the detector must take a beat in every cycle with
-``det_valid``, with 5.5 ns of the cycle outside the block. APB is the usual two-phase
-protocol with ``apb_pready`` and ``apb_pslverr`` and 9 ns outside the block each way on
-``pclk``. START, STOP and noise-floor reads insert wait states while they cross to the
-core, at most 16 ``pclk`` cycles while the core is out of reset. ``apb_irq`` is a level
+``det_valid``. APB is the usual two-phase protocol with ``apb_pready`` and
+``apb_pslverr``. START, STOP and noise-floor reads insert wait states while they cross to
+the core, at most 16 ``pclk`` cycles while the core is out of reset. ``apb_irq`` is a level
 that stays high until STATUS.DONE is cleared or START is written.
 
 A run is started by writing FRAMES, ALPHA and IRQ_ENABLE and then CTRL.START, and it ends
 with STATUS.DONE and the interrupt. The noise floor of every range bin is final when DONE
 reads 1.
 
-Scan and test
--------------
+Modes and scan
+--------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 16 42 42
 
    * - pin
-     - use
+     - ``func``
+     - ``shift``
    * - ``scan_en``
-     - 1 to shift, also the test enable of every clock gate, 0 in functional use
+     - 0
+     - 1, also the test enable of every clock gate, so every scan flop is clocked
    * - ``test_mode``
-     - 1 in scan, bypasses both reset synchronizers, 0 in functional use
-   * - ``scan_in[20:0]``, ``scan_out[20:0]``
-     - 21 chains. Bits ``4*i+3`` to ``4*i`` are lane ``i``, bits 19 to 16 the top's
-       ``clk`` chains, bit 20 the top's ``pclk`` chain.
+     - 0, resets pass through their synchronizers
+     - 1, both synchronizers bypassed, so the resets come straight from their pins
+   * - ``clk``, ``pclk``
+     - 10 ns and 20 ns
+     - both 40 ns (25 MHz)
+   * - ``rst_n``, ``presetn``
+     - as above
+     - held high while shifting, since they reach the flops directly
 
-In the shift mode both clocks run at 25 MHz (40 ns), with 10 ns outside the block on the
-scan pins. In test mode the resets come straight from their pins.
+``scan_en`` and ``test_mode`` are static in each mode and must be tied low, or driven low
+by the chip's test controller, in functional use. The flow inserts muxed scan flops and
+stitches 21 chains (``flow/common/scan.tcl``). Within each chain the flops are ordered in
+a serpentine of horizontal bands four rows high, from the north down in each level's own
+coordinates, so that neighbours in a chain are neighbours on the die. A chain never crosses
+clock domains and never ends on a synchronizer's first stage.
 
-Lane constraints
-----------------
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 14 44
 
-The lane has one constraint set, used for all four instances at R0 and MX. Its port
-budgets were set by the lane farthest from each edge, so each instance meets them wherever
-it stands. Flat timing with extracted parasitics over both levels checks all four contexts
-with that one set. The top is timed against the lane's Liberty views and its abstract, and
-its own flops are balanced to the lane's clock latency from those views.
+   * - ``scan_in``, ``scan_out`` bits
+     - chains
+     - clock
+     - flops per chain
+   * - 0 to 3
+     - ``u_lane0``, chains 0 to 3
+     - ``clk``
+     - 664, 665, 664, 665
+   * - 4 to 7
+     - ``u_lane1``, chains 0 to 3
+     - ``clk``
+     - as lane 0
+   * - 8 to 11
+     - ``u_lane2``, chains 0 to 3
+     - ``clk``
+     - as lane 0
+   * - 12 to 15
+     - ``u_lane3``, chains 0 to 3
+     - ``clk``
+     - as lane 0
+   * - 16 to 19
+     - top's own flops
+     - ``clk``
+     - 1176, 1177, 1177, 1177
+   * - 20
+     - top's own flops
+     - ``pclk``
+     - 106
+
+That is 15,445 flops in all, and the longest chain takes 1,177 shift cycles to load. The
+lengths were traced with ``scripts/scan_chains.py`` on the netlists of both final
+databases, and the project's scan flush simulation shifts a pattern through every chain.
+
+Lane abstract and constraints
+-----------------------------
+
+The top is built and signed off on the lane's abstract: its LEF (1701.12 x 1065.96 um,
+pins on Metal2 and Metal4 along one long edge, supply on TopMetal1), its timing views at
+the slow, typical and fast corners, and its GDS. One lane constraint set
+(``constraints/cte_lane_func.sdc`` and ``constraints/cte_lane_shift.sdc`` for the two modes)
+serves all four instances. Its port budgets were set by the lane farthest from each edge,
+so every instance meets them wherever it stands. The timing views were written with that
+set and hold for input edges of up to 0.3 ns, which the top gives every lane data input as
+its maximum transition. The top's own flops are balanced to the lane's clock latency from
+those views.
+
+Flat timing with extracted parasitics over both levels checks all four contexts (``func``
+and ``shift`` at the slow and fast corners) with that one set. The run record *Lane port
+budgets against flat timing* holds the budget table: for every lane port its direction,
+bits and budget (ns), its worst setup slack in each of ``u_lane0`` to ``u_lane3`` (ns) at
+the slow corner, and its worst hold slack over the four instances (ns) at the fast corner.
+It is written by ``make budget-table`` and is refreshed there after the rebudget.
 
 Power
 -----
 
-The block's supply pins are the TopMetal2 straps of VDD and VSS across the whole die, to
-be joined by the chip grid from above. The static drop inside the block is held to 3% per
-rail, 1.5% in the lanes and 1.5% at the top, measured from those pins.
+Power is taken from the testbench's own idle and sustained runs (``+test=idle`` and
+``+test=workload``), simulated on the netlists of both final databases, with each run's
+activity over its window only. OpenSTA reads the netlists flat, the extracted parasitics of
+the top and of the lane (read once for each instance) and the activity, at the slow corner
+(1.08 V, 125 C) at which the specification sets its targets. The slow parasitics are the
+typical extraction with the capacitance scaled by 1.12, as sign-off's own. Standard cells
+are every cell but the SRAMs, and the clock tree is the cells whose outputs all carry a
+clock (buffers, inverters and clock gates). The simulation has no delays, so glitch power
+is not counted.
+
+.. begin power-report table
+
+.. list-table:: Power by kind at the slow corner (1.08 V, 125 C), mW
+   :header-rows: 1
+
+   * - part
+     - idle
+     - sustained
+   * - standard cells, internal
+     - 4.556
+     - 123.428
+   * - standard cells, switching
+     - 2.266
+     - 78.732
+   * - standard cells, leakage
+     - 0.147
+     - 0.145
+   * - standard cells, all
+     - 6.970
+     - 202.305
+   * - of which clock tree
+     - 5.395
+     - 60.742
+   * - SRAMs (16)
+     - 0.061
+     - 113.126
+   * - total
+     - 7.031
+     - 315.431
+
+.. list-table:: Power by instance at the slow corner (1.08 V, 125 C), mW
+   :header-rows: 1
+
+   * - instance
+     - idle cells
+     - of which clock tree
+     - idle SRAMs
+     - sustained cells
+     - of which clock tree
+     - sustained SRAMs
+   * - ``u_lane0``
+     - 0.844
+     - 0.585
+     - 0.015
+     - 35.282
+     - 11.396
+     - 28.282
+   * - ``u_lane1``
+     - 0.844
+     - 0.585
+     - 0.015
+     - 35.291
+     - 11.396
+     - 28.282
+   * - ``u_lane2``
+     - 0.844
+     - 0.585
+     - 0.015
+     - 35.369
+     - 11.396
+     - 28.282
+   * - ``u_lane3``
+     - 0.844
+     - 0.585
+     - 0.015
+     - 35.348
+     - 11.396
+     - 28.280
+   * - top's own logic
+     - 3.595
+     - 3.055
+     - none
+     - 61.015
+     - 15.157
+     - none
+   * - all
+     - 6.970
+     - 5.395
+     - 0.061
+     - 202.305
+     - 60.742
+     - 113.126
+
+.. list-table:: Windows of the bench's runs
+   :header-rows: 1
+
+   * - run
+     - bench test
+     - window (ns)
+     - ``clk`` cycles
+     - pins with activity
+   * - idle
+     - ``+test=idle``
+     - 3,645 to 33,645
+     - 3,000
+     - 100.0%
+   * - sustained
+     - ``+test=workload``
+     - 10,885 to 46,725
+     - 3,584
+     - 100.0%
+
+Idle standard-cell power is 3.4% of the sustained figure, against the specification's limit
+of 15%. Every figure above was made by ``make power-report`` at commit ``9d48578`` (with
+uncommitted changes to ``scripts/idle_power.sh``, ``scripts/idle_power.tcl``,
+``scripts/idle_power_session.tcl``, ``scripts/power.mk``, ``scripts/power_report.py``,
+``scripts/power_report.sh``, ``scripts/power_report.tcl`` and ``tb/cte_tb.sv``), on the
+netlists of these databases and the parasitics extracted beside them:
+
+* ``build/cte_top/eco/6_final.odb`` (md5 ``67a9701a``)
+* ``build/cte_lane/eco/6_final.odb`` (md5 ``cfcdb823``)
+* ``build/cte_top/eco/6_final.spef`` (md5 ``418f03c7``)
+* ``build/cte_lane/eco/6_final.spef`` (md5 ``ab22dadb``)
+
+The idle-power check of the same run, at the typical corner, printed ``IDLE-POWER PASS: idle
+8.393 mW is 3.5% of the workload's 240.578 mW (limit 15%, typical corner, final top and
+final lane netlists, parasitics: top, lanes)``.
+
+.. end power-report table
+
+``make power-report`` runs the idle-power check (``scripts/idle_power.sh``, typical corner)
+for the activity and netlists, and then ``scripts/power_report.sh`` at the corner
+``POWER_CORNER`` (``slow`` by default). It writes the tables above into these notes, and
+fails when the parasitics or the activity cover less than 95% of the design, when a part
+draws no power, or when the idle share is over the limit.
 
 Hand-off views
 --------------
 
-The Makefile builds these for both levels from a clean checkout.
+``make handoff`` writes the views of both levels from their final databases under
+``build/handoff``, with a manifest.
 
 .. list-table::
    :header-rows: 1
@@ -129,13 +508,44 @@ The Makefile builds these for both levels from a clean checkout.
    * - LEF
      - abstract of ``cte_lane`` (used by the top) and of ``cte_top``
    * - Liberty
-     - timing views of both levels, one file per corner (slow and fast)
+     - timing views of both levels at the slow, typical and fast corners
    * - netlist
      - final Verilog of both levels
    * - SPEF
-     - extracted parasitics of both levels, one file per corner
+     - extracted parasitics of both levels at the three corners
    * - SDC
      - constraints of both levels by mode (``func`` and ``shift``)
+   * - flat timing
+     - reports of the four contexts of flat timing across both levels
 
-Timing figures that rest on the SRAM's abstract or on typical-only views are marked as
-estimates where they are reported.
+Open items
+----------
+
+The block is not signed off, while the lane passes its sign-off. The first four items below
+stand in the project's list of pending sign-off items, each with its figure from the run
+that measured it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - item
+     - figure
+   * - top setup, ``func``, slow
+     - -0.460 ns at two endpoints of 11,011: ``u_lane2/out_valid`` to the enable of the
+       south-west spare clock gate, and ``rfft_valid`` to ``u_lane3/in_valid`` (-0.334 ns)
+   * - top port-register skew
+     - 0.827 ns from the mean at slow and 0.562 ns at typical (limit 0.5 ns), 10 of 1,305
+       port registers over, all in ``u_bins.lane_bin_data`` behind a clock leaf buffer
+   * - top DRC
+     - one Metal2 spacing error (M2.b) at (2154.24, 2601.31) in the north strip
+   * - flat timing
+     - ``func`` slow setup -0.476 ns (16 endpoints), ``func`` and ``shift`` fast hold
+       -0.013 ns (3 endpoints, ``bin_data`` inputs to ``u_bins.lane_bin_data``), while
+       ``shift`` slow passes
+   * - lane budgets
+     - Still the first set. The rebudget from flat timing and the second closure of both
+       levels have not been made, and the budget table gives each port's slack before it.
+
+Until these close, every timing figure above is that of the current final databases and
+may change with the fixes.

@@ -2,7 +2,8 @@
 # Idle standard-cell power of cte_top against the workload's, from the bench's own runs on the netlists
 # Usage: scripts/idle_power.sh [--idle-saif FILE] [--load-saif FILE] [--top-spef FILE] [--lane-spef FILE]
 #                              TOP_NETLIST LANE_NETLIST
-# A netlist given as .odb is written to Verilog first. NAME=... keeps a run's files apart.
+# A netlist given as .odb is written to Verilog first. NAME=... keeps a run's files apart, and
+# IDLE_POWER_OUT=DIR puts them in DIR instead. NUM_CORES sets the threads of each tool (4).
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -33,7 +34,8 @@ for tool in openroad sta yosys verilator python3 sha256sum; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
 
-out=build/checks/idle_power/${NAME:-current}
+out=${IDLE_POWER_OUT:-build/checks/idle_power/${NAME:-current}}
+threads=${NUM_CORES:-4}
 mkdir -p "$out"
 cells_liberty=${FLOW_HOME:?FLOW_HOME is not set}/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -60,7 +62,7 @@ stages=()
 for input in "$@"; do
   if [[ $input == *.odb ]]; then
     netlist=$out/$(basename "$(dirname "$(dirname "$input")")")_$(basename "$input" .odb).v
-    ODB=$input NETLIST=$netlist openroad -exit -no_init -no_splash -threads 4 scripts/write_netlist.tcl \
+    ODB=$input NETLIST=$netlist openroad -exit -no_init -no_splash -threads "$threads" scripts/write_netlist.tcl \
       > "$netlist.log" 2>&1 || { tail -5 "$netlist.log"; fail "could not write $netlist from $input"; }
     [ -s "$netlist" ] || fail "no netlist written from $input"
   else
@@ -93,7 +95,7 @@ build_bench() {
   fi
   rm -rf "$out/obj"
   # Runs are short, so the C++ is compiled without optimization to save most of the build.
-  verilator --binary --timing -j 4 --trace-saif --trace-underscore --trace-max-width 1024 \
+  verilator --binary --timing -j "$threads" --trace-saif --trace-underscore --trace-max-width 1024 \
     --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DCTE_CORDIC_ITERATIONS="$iterations" \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
     --top-module idle_power_dump -Mdir "$out/obj" -o idle_power_dump "${sources[@]}" > "$out/build.log" 2>&1 ||

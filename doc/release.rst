@@ -1,0 +1,166 @@
+Fennimore-CTE release 1.0
+=========================
+
+Fennimore-CTE is the range-Doppler corner-turn engine of an in-cabin radar processor, in
+IHP SG13G2 at 100 MHz: four copies of the hardened lane ``cte_lane`` inside the top
+``cte_top``, with 16 two-port SRAMs. Release 1.0 is the whole implementation repository,
+from which both levels are built to GDS with the installed tools. This note describes the
+repository at commit ``9d48578``, and every figure below names the commit and the run that
+made it.
+
+The design is not signed off. The lane passes its sign-off, and the open items of the top
+and of flat timing are listed at the end.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - part
+     - folder
+     - content
+   * - RTL
+     - ``rtl/``
+     - 19 SystemVerilog modules, one a file: the lane (control, write path, read path,
+       magnitude with its CORDIC), the top (row fan-out, column and bin stages, magnitude
+       adders, noise floor, detector, APB, run control), and the wrappers of the SRAM
+       banks, clock gates, synchronizers and reset synchronizers. Frozen at ``900ecf4``.
+   * - reference model
+     - ``model/``
+     - bit-true model of the data path and its self-test
+   * - testbench
+     - ``tb/``
+     - self-checking top-level testbench with its idle and sustained workload runs, and its
+       run script
+   * - constraints
+     - ``constraints/``
+     - SDC of both levels for the ``func`` and ``shift`` modes
+   * - flow scripts
+     - ``flow/``
+     - ORFS configurations and hooks of both levels: synthesis, scan insertion and
+       stitching, floorplan and pins, power grid, placement, clock tree, routing, ECO, and
+       the lane's abstract
+   * - sign-off
+     - ``signoff/``
+     - sign-off configurations of both levels, the specification's limits, and the list of
+       pending items
+   * - project checks
+     - ``scripts/``
+     - four-state reset, scan flush, idle power, power report, flat timing, clock insertion,
+       budget table, floorplan targets, and the hand-off views
+   * - documents
+     - ``doc/``
+     - the design plan (the specification), the interface specification, the design
+       review, the integration notes and this note
+   * - run records
+     - ``runs/``
+     - the table of runs and a record of each run that decided something
+   * - test inputs
+     - ``tests/cases/``
+     - reference vectors of the testbench and the bad inputs of the project's checks
+
+Make targets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - target
+     - what it does
+   * - ``make test``
+     - the CI checks: lock, design and bench checks of both levels with mutants and
+       coverage, the model's self-test, the lane flow through placement, the early
+       sign-off checks and the floorplan targets
+   * - ``make bench``
+     - the testbench on the RTL through sign-off, both levels
+   * - ``make lane-eco``, ``make lane-abstract``
+     - the lane to GDS with its ECO, and its LEF and timing views for the top
+   * - ``make top-place`` to ``make top-eco``
+     - the top through placement, clock tree, routing and its ECO
+   * - ``make signoff``
+     - both levels from a clean checkout to GDS with their ECOs, the sign-off of each, and
+       the project's own checks
+   * - ``make handoff``
+     - the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) and the
+       flat timing reports, with a manifest
+   * - ``make power-report``
+     - power by part from the testbench's idle and sustained runs, at the slow corner,
+       written into the integration notes
+   * - ``make four-state``, ``make scan-flush``, ``make idle-power``
+     - the four-state reset simulation, the scan flush of every chain, and the idle share
+       at the typical corner
+   * - ``make flat-timing``, ``make clock-insertion``, ``make budget-table``
+     - flat timing of both levels in the four contexts, clock insertion, and the lane's
+       budget table
+   * - ``make check-bad-inputs``, ``make power-report-bad-inputs``
+     - each project check once on a bad input, where it must fail
+
+The views that the chip team receives, and how the block is placed, supplied, clocked and
+tested, are given in the integration notes (*Fennimore-CTE integration notes*).
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 36 24
+
+   * - target
+     - limit
+     - figure
+     - commit, run
+   * - lane sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - ``70b31c5``, lane sign-off
+   * - top sign-off
+     - SIGNOFF PASS
+     - SIGNOFF FAIL on drc and clocks, slack open
+     - ``4322c94``, top sign-off on its ECO database
+   * - flat timing, four contexts
+     - slack of at least 0
+     - ``func`` slow setup -0.476 ns, ``func`` and ``shift`` fast hold -0.013 ns
+     - ``4322c94``, ``make flat-timing``
+   * - clock insertion
+     - 5.1 ns
+     - 4.885 ns
+     - ``4322c94``, ``make clock-insertion``
+   * - sustained rate
+     - 512 cycles a cube
+     - 512
+     - ``0820c82``, bench ``+test=workload``
+   * - column-read latency
+     - 7 cycles
+     - 4
+     - ``0820c82``, bench ``+test=workload``
+   * - idle standard-cell power
+     - 15% of sustained
+     - 3.4% at slow (6.970 of 202.305 mW), 3.5% at typical
+     - ``9d48578`` with the power-report scripts not yet committed, ``make power-report``
+   * - static IR drop
+     - 1.5% a level
+     - top 0.312%, lane 0.062%
+     - ``4322c94`` top sign-off, ``28d05dc`` lane sign-off
+   * - outlines
+     - top 1.3:1, lane at most 2:1
+     - top 3642.72 x 2801.92 um (1.300:1), lane 1701.12 x 1065.96 um (1.60:1)
+     - ``4c99e18`` (top) and ``be3211b`` (lane), ``scripts/check_floorplan.tcl``
+
+Open items
+----------
+
+* Top setup in ``func`` at the slow corner, -0.460 ns at two endpoints (``u_lane2``'s
+  ``out_valid`` to the south-west spare clock gate, and ``rfft_valid`` into ``u_lane3``).
+* Top port-register skew, 0.827 ns from the mean at slow against 0.5 ns, at 10 registers of
+  ``u_bins.lane_bin_data`` behind a clock leaf buffer.
+* One Metal2 spacing error (M2.b) in the top's north strip.
+* Flat timing, with the same setup miss at -0.476 ns and three hold misses of -0.013 ns at
+  the fast corner.
+* The lane's budgets are still the first set. The rebudget from flat timing and the second
+  closure of both levels have not been made.
+
+The first four stand in the list of pending sign-off items, each with the run that measured
+it.
