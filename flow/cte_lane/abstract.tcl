@@ -19,23 +19,13 @@ read_sdc $::env(LANE_FLOW_DIR)/abstract.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Parasitics: extracted once routed, estimated from placement before.
-# extract_parasitics alone annotates nothing for the timer: the SPEF is written
-# and read back, or every arc of the view is timed without its wires (the first
-# views were, and put clk to in_ready 0.7 ns early against sign-off's parasitics).
-# Cut resistances are the kit's high-end ones (its Magic extraction rules, the
-# resistance corner that goes with slow), since the technology LEF gives only
-# Cont's; capacitance is scaled by corner as the sign-off parasitics are
-# (slow 1.12, fast 0.88, typical 1.0 of the extraction rules' nominal).
+# Read back from the SPEF, or every arc of the view is timed without its
+# wires (the first views were, and put clk to in_ready 0.7 ns early against
+# sign-off's parasitics).
 if {[string match 6_* $stage]} {
-  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-  set cap_scale [dict get {slow 1.12 fast 0.88 typ 1.0} $corner]
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  adjust_rc -cc_factor $cap_scale -gndc_factor $cap_scale
+  source $::env(COMMON_FLOW_DIR)/extract.tcl
   set spef $::env(LANE_ABSTRACT_DIR)/cte_lane_$corner.spef
-  write_spef $spef
+  extract_spef $corner $spef
   read_spef $spef
 } elseif {![string match {[12]_*} $stage]} {
   estimate_parasitics -placement
@@ -78,6 +68,16 @@ set fh [open $view w]
 puts -nonewline $fh [join $out \n]
 close $fh
 puts "View $view: max_transition $::lane_view_edge on $limited data inputs"
+
+# Mean clock arrival at the lane's registers, where its port budgets count
+# from; the top balances its own registers to it.
+if {$corner eq "slow"} {
+  set mean [mean_clock_arrival clk]
+  set fh [open $::env(LANE_ABSTRACT_DIR)/cte_lane_slow_mean.txt w]
+  puts $fh [format %.4f $mean]
+  close $fh
+  puts [format "Mean clock arrival at the lane's registers: %.4f ns" $mean]
+}
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(LANE_ABSTRACT_DIR)/cte_lane.lef

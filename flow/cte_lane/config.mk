@@ -52,8 +52,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 10000
 export SYNTH_HIERARCHICAL = 0
 
 # Floorplan
-# The core is sized from the netlist in the floorplan hook, so no
-# utilization or area is given here.
+# Outline frozen with the RTL: 1701.12 x 1065.96 um, derived in the plan from
+# the frozen scan netlist at 53% of the placeable area (52.5% on whole rows).
+# The margins hold the outer halos and the pin shapes.
+export LANE_DIE_AREA = 0 0 1701.12 1065.96
+export LANE_CORE_AREA = 10.08 11.34 1691.04 1054.62
 export PRE_FLOORPLAN_TCL = $(LANE_FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(LANE_FLOW_DIR)/floorplan_post.tcl
 # The pin script stands in the footprint hook, so the flow places no pins of

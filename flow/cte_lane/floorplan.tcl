@@ -1,4 +1,4 @@
-# Lane outline from the scan netlist
+# Lane outline
 # The four SRAMs sit in the core's corners. Standard cells fill a band across
 # the middle, which every SRAM's pin edge faces, and a corridor that joins the
 # band to the pins on the north edge.
@@ -42,63 +42,26 @@ if {[llength $::lane_srams] != 4} {
 set ::lane_sram_width [ord::dbu_to_microns [$sram_master getWidth]]
 set ::lane_sram_height [ord::dbu_to_microns [$sram_master getHeight]]
 
-# placeable area at the starting utilization
+# Frozen outline
+# The outline was derived from the frozen RTL's scan netlist at 53% of the
+# placeable area (doc/plan.rst, Lane floorplan) and is fixed here, so that a
+# netlist change can no longer move it. The utilization it now gives is only
+# reported.
 set ::lane_halo 10.0
-set utilization 0.53
-set placeable [expr {$cell_area / $utilization}]
-
-# Band and corridor keep the proportions of the first outline (285 to 290 um),
-# scaled so that core less SRAMs and inner halos gives the placeable area.
-# Once the outline is frozen, LANE_CORRIDOR_UM and LANE_BAND_UM give them.
-set sram_span_x [expr {2 * ($::lane_sram_width + $::lane_halo)}]
-set sram_span_y [expr {2 * ($::lane_sram_height + $::lane_halo)}]
-if {[info exists ::env(LANE_CORRIDOR_UM)] && [info exists ::env(LANE_BAND_UM)]} {
-  set corridor $::env(LANE_CORRIDOR_UM)
-  set band $::env(LANE_BAND_UM)
-} else {
-  set a [expr {290.0 * 285.0}]
-  set b [expr {285.0 * $sram_span_x + 290.0 * $sram_span_y}]
-  set scale [expr {(-$b + sqrt($b * $b + 4.0 * $a * $placeable)) / (2.0 * $a)}]
-  set corridor [expr {290.0 * $scale}]
-  set band [expr {285.0 * $scale}]
-
-  # Every pin net runs up the corridor on Metal2 and Metal4, the only upright
-  # layers, since the SRAMs block them. Global routing overflowed the 268 um
-  # corridor of 8 iterations, so it keeps 0.54 um a pin (290 um for the 537
-  # pins) and the band takes the rest of the area.
-  set corridor_min [expr {0.54 * [llength [$block getBTerms]]}]
-  if {$corridor < $corridor_min} {
-    set corridor $corridor_min
-    set band [expr {($placeable + $sram_span_x * $sram_span_y) / ($sram_span_x + $corridor) \
-                      - $sram_span_y}]
-  }
-}
-
-# core on the site and row grid
-foreach lib [[ord::get_db] getLibs] {
-  set site [$lib findSite $::env(PLACE_SITE)]
-  if {$site ne "NULL"} {
-    break
-  }
-}
-set site_width [ord::dbu_to_microns [$site getWidth]]
-set row_height [ord::dbu_to_microns [$site getHeight]]
-set core_width [expr {ceil(($sram_span_x + $corridor) / $site_width) * $site_width}]
-set core_height [expr {ceil(($sram_span_y + $band) / $row_height) * $row_height}]
+set ::lane_core $::env(LANE_CORE_AREA)
+set ::env(CORE_AREA) $::lane_core
+set ::env(DIE_AREA) $::env(LANE_DIE_AREA)
+lassign $::lane_core core_x0 core_y0 core_x1 core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
 if {$core_width > 2 * $core_height || $core_height > 2 * $core_width} {
   utl::error FLW 921 "lane core $core_width by $core_height is longer than 2:1"
 }
-
-# The margin holds the outer halos and the pin shapes.
-set margin_x [expr {21 * $site_width}]
-set margin_y [expr {3 * $row_height}]
-set ::lane_core [list $margin_x $margin_y \
-                   [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-set ::env(CORE_AREA) $::lane_core
-set ::env(DIE_AREA) [list 0 0 [expr {$core_width + 2 * $margin_x}] \
-                       [expr {$core_height + 2 * $margin_y}]]
+set sram_span_x [expr {2 * ($::lane_sram_width + $::lane_halo)}]
+set sram_span_y [expr {2 * ($::lane_sram_height + $::lane_halo)}]
+set placeable [expr {$core_width * $core_height - $sram_span_x * $sram_span_y}]
 
 set ::lane_corridor [expr {$core_width - $sram_span_x}]
 set ::lane_band [expr {$core_height - $sram_span_y}]
-utl::info FLW 922 [format "cells %.0f um2 with scan, core %.2f x %.2f um, corridor %.2f um, band %.2f um" \
-                     $cell_area $core_width $core_height $::lane_corridor $::lane_band]
+utl::info FLW 922 [format "cells %.0f um2 with scan, core %.2f x %.2f um, corridor %.2f um, band %.2f um, utilization %.1f%%" \
+                     $cell_area $core_width $core_height $::lane_corridor $::lane_band [expr {100.0 * $cell_area / $placeable}]]

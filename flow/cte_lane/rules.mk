@@ -126,12 +126,12 @@ $(LANE_ECO)/6_final.odb: $(LANE_ECO)/6_final.gds
 # one with the built tree, and 2_floorplan one with the final outline and pins.
 LANE_ABSTRACT_STAGE ?=
 LANE_ABSTRACT_ODB = $(if $(LANE_ABSTRACT_STAGE),$(LANE_RESULTS)/$(LANE_ABSTRACT_STAGE).odb,$(LANE_ECO)/6_final.odb)
-$(LANE_ABSTRACT)/cte_lane_%.lib: $(LANE_ABSTRACT_ODB) $(LANE_FLOW)/abstract.tcl $(LANE_FLOW)/abstract.sdc constraints/cte_lane_func.sdc
+$(LANE_ABSTRACT)/cte_lane_%.lib: $(LANE_ABSTRACT_ODB) $(LANE_FLOW)/abstract.tcl flow/common/extract.tcl $(LANE_FLOW)/abstract.sdc constraints/cte_lane_func.sdc
 	mkdir -p $(LANE_ABSTRACT)
 	LANE_CORNER=$* LANE_ODB=$< LANE_ABSTRACT_DIR=$(LANE_ABSTRACT) \
 	  $(call lane_backend_run,$(LANE_FLOW)/abstract.tcl,7_abstract_$*)
 
-$(LANE_ABSTRACT)/cte_lane.lef: $(LANE_ABSTRACT)/cte_lane_slow.lib
+$(LANE_ABSTRACT)/cte_lane.lef $(LANE_ABSTRACT)/cte_lane_slow_mean.txt: $(LANE_ABSTRACT)/cte_lane_slow.lib
 
 # Logic cells of the last synthesis, without buffers and ties
 lane-cells:
