@@ -631,6 +631,94 @@ start nor stop a run, complete without wait states. START, STOP and NF reads cro
 ``clk`` side and wait for it. While the core is out of reset, each of them completes within
 16 ``pclk`` cycles of the start of its access phase.
 
+Bus protocol
+~~~~~~~~~~~~
+
+The master must follow the AMBA APB protocol (AMBA APB Protocol Specification, Operating
+States). An access begins with a setup phase of exactly one cycle, in which ``apb_psel`` is
+1 and ``apb_penable`` is 0. The access phase follows in the next cycle with both at 1, and
+lasts until the cycle in which ``apb_pready`` is 1. ``apb_paddr`` and ``apb_pwrite``, and
+``apb_pwdata`` of a write, must not change from the setup phase to the end of the access
+phase. ``apb_penable`` must be 0 in the cycle after ``apb_pready`` was 1, and it is never 1
+while ``apb_psel`` is 0. The next access may begin with its setup phase in that cycle, back
+to back, or after any number of idle cycles.
+
+The slave decides an access in its setup phase. At the first rising ``pclk`` edge at which
+it is idle and sees ``apb_psel`` at 1, it takes the address, the direction and the write
+data, makes the write or selects the read data, and starts any request to the ``clk`` side.
+``apb_penable`` is not sampled at all. An access without wait states therefore sees
+``apb_pready`` at 1 in the first cycle of its access phase and takes exactly two cycles, as
+in this pair of accesses back to back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - ``apb_psel``
+     - ``apb_penable``
+     - ``apb_pready``
+     - slave
+   * - 1
+     - 1
+     - 0
+     - 0
+     - decides access A at the end of the cycle
+   * - 2
+     - 1
+     - 1
+     - 1
+     - access A completes
+   * - 3
+     - 1
+     - 0
+     - 0
+     - decides access B
+   * - 4
+     - 1
+     - 1
+     - 1
+     - access B completes
+
+``apb_pready`` is 1 in exactly one cycle of every access, the last of its access phase, and
+0 at all other times. The testbench checks every rule of this section at every ``pclk``
+edge outside the APB reset, and its ``apb`` run makes 200 register accesses back to back
+and 200 with up to three idle cycles between them.
+
+A master that breaks the protocol gets the following results. Each was seen in the
+testbench's ``apb`` run with the fault made once by the master (plusarg ``apb_fault``), on
+a FRAMES read or write or on an NF read, and FRAMES was read back right after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - fault
+     - result
+   * - ``apb_psel`` and ``apb_penable`` rise together, with no setup phase
+     - The first cycle is taken as the setup phase. The access completes one cycle late,
+       as with one wait state, and returns the right data.
+   * - setup phase held for two cycles
+     - The access is decided at the first edge, with ``apb_pready`` at 1 and the read
+       data on ``apb_prdata`` in the second setup cycle, and is decided again once the
+       idle slave sees ``apb_psel`` still at 1. It completes two cycles late.
+   * - ``apb_penable`` and ``apb_psel`` held for one cycle after ``apb_pready``
+     - The slave decides the same access again. Its second ``apb_pready`` comes in the
+       next cycle, which is the setup phase of the following access.
+   * - ``apb_paddr`` changed in the access phase of a read (FRAMES to ALPHA)
+     - The slave returns the register of the setup phase.
+   * - ``apb_pwrite`` raised in the access phase of a read
+     - The slave makes the read of the setup phase and writes nothing.
+   * - ``apb_pwdata`` changed in the access phase of a write
+     - The value of the setup phase is written.
+   * - ``apb_penable`` dropped for one cycle in the wait states of an NF read
+     - No effect. The read completes with the right data.
+   * - ``apb_psel`` and ``apb_penable`` dropped in the wait states of an NF read
+     - The request to the ``clk`` side goes on, and its completion is taken by the next
+       access. The FRAMES read that followed took two wait states and returned 0, the
+       value of the NF entry, instead of FRAMES.
+   * - ``apb_penable`` at 1 while ``apb_psel`` is 0
+     - Ignored.
+
 Register accesses
 ~~~~~~~~~~~~~~~~~
 

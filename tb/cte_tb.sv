@@ -792,6 +792,55 @@ module cte_tb;
       fail("apb_irq: expected 0 while presetn is low");
   endfunction
 
+  // APB protocol, judged at every pclk edge against the edge before
+  // The checks pause across presetn, because the master is reset with the slave and may
+  // drop an access that the reset has cut.
+  bit          bus_seen = 1'b0;
+  int          bus_falls = 0;
+  bit          bus_psel;
+  bit          bus_penable;
+  bit          bus_pwrite;
+  logic [11:0] bus_paddr;
+  logic [31:0] bus_pwdata;
+  bit          bus_pready;
+
+  always @(posedge pclk) begin
+    bit open;
+    if (presetn && bus_seen && bus_falls == presetn_falls) begin
+      open = bus_psel && (!bus_penable || !bus_pready);
+
+      // master
+      if (apb_penable && !apb_psel)
+        fail("APB: PENABLE high without PSEL");
+      if (apb_psel && apb_penable && !open)
+        fail("APB: access phase without a setup phase");
+      if (bus_psel && !bus_penable && !(apb_psel && apb_penable))
+        fail("APB: setup phase not followed by an access phase");
+      if (bus_psel && bus_penable && !bus_pready && !(apb_psel && apb_penable))
+        fail("APB: PSEL or PENABLE dropped before PREADY");
+      if (open && apb_psel && (apb_paddr !== bus_paddr || apb_pwrite !== bus_pwrite))
+        fail($sformatf("APB: PADDR or PWRITE changed within an access, %03h %0d to %03h %0d",
+                       bus_paddr, bus_pwrite, apb_paddr, apb_pwrite));
+      if (open && apb_psel && bus_pwrite && apb_pwdata !== bus_pwdata)
+        fail($sformatf("APB: PWDATA changed within a write, %08h to %08h", bus_pwdata, apb_pwdata));
+      if (bus_psel && bus_penable && bus_pready && apb_penable)
+        fail("APB: PENABLE still high in the cycle after PREADY");
+    end
+
+    // slave
+    if (presetn && apb_pready === 1'b1 && !(apb_psel && apb_penable))
+      fail($sformatf("apb_pready: high outside an access phase (PSEL %0d PENABLE %0d)", apb_psel, apb_penable));
+
+    bus_seen = presetn;
+    bus_falls = presetn_falls;
+    bus_psel = apb_psel;
+    bus_penable = apb_penable;
+    bus_pwrite = apb_pwrite;
+    bus_paddr = apb_paddr;
+    bus_pwdata = apb_pwdata;
+    bus_pready = apb_pready === 1'b1;
+  end
+
   // APB master, driving on the falling edge of pclk so that no drive meets a sampling edge
   always @(negedge presetn) begin
     model_frames = 16'd0;
@@ -808,6 +857,32 @@ module cte_tb;
       apb_release_pending = 1'b0;
     end
   end
+
+  // Protocol faults of the master, for showing that each protocol check can fail. The one
+  // named by +apb_fault is made once, in the first access of apb_sequence that can carry it:
+  // an NF read for the faults in wait states, else a FRAMES write or read.
+  string  apb_fault = "";
+  bit     apb_fault_pending = 1'b0;
+  bit     apb_fault_armed = 1'b0;
+  longint access_setup_cycle = 0;
+  longint access_end_cycle = 0;
+
+  function automatic void arm_fault(bit write, logic [11:0] address);
+    bit waits;
+    bit fits;
+    if (!apb_fault_pending)
+      return;
+    waits = !write && address >= NF_BASE;
+    case (apb_fault)
+      "data_change": fits = write && (address & 12'hFFC) == FRAMES;
+      "enable_drop", "select_drop": fits = waits;
+      default: fits = !write && (address & 12'hFFC) == FRAMES;
+    endcase
+    if (fits) begin
+      apb_fault_armed = 1'b1;
+      apb_fault_pending = 1'b0;
+    end
+  endfunction
 
   function automatic bit no_wait_access(bit write, logic [11:0] address, logic [31:0] data);
     case (address & 12'hFFC)
@@ -828,6 +903,7 @@ module cte_tb;
     int waited;
     int falls;
     bit settled;
+    bit faulty;
     longint core_release;
     falls = presetn_falls;
     core_release = rst_n_high_since;
@@ -836,15 +912,33 @@ module cte_tb;
     read_data = '0;
     waited = 0;
     apb_release_pending = 1'b0;
+    faulty = apb_fault_armed;
+    apb_fault_armed = 1'b0;
     @(negedge pclk);
+    if (faulty && apb_fault == "enable_alone") begin
+      apb_psel = 1'b0;
+      apb_penable = 1'b1;
+      @(negedge pclk);
+    end
     settled = presetn && edges_since_release >= 8 && rst_n && cycle - rst_n_high_since > 60;
+    access_setup_cycle = pcycle;
     apb_psel = 1'b1;
-    apb_penable = 1'b0;
+    apb_penable = faulty && apb_fault == "no_setup";
     apb_pwrite = write;
     apb_paddr = address;
     apb_pwdata = write ? data : 32'h0;
-    @(negedge pclk);
+    if (faulty && apb_fault == "long_setup")
+      @(negedge pclk);
+    if (!apb_penable)
+      @(negedge pclk);
     apb_penable = 1'b1;
+    if (faulty)
+      case (apb_fault)
+        "address_change": apb_paddr = address ^ 12'h004;
+        "write_change": apb_pwrite = !write;
+        "data_change": apb_pwdata = ~apb_pwdata;
+        default: ;
+      endcase
     forever begin
       #5;
       if (apb_abort_on_reset && presetn_falls != falls)
@@ -860,7 +954,15 @@ module cte_tb;
         break;
       end
       @(negedge pclk);
+      if (faulty && waited == 1 && apb_fault == "enable_drop") begin
+        apb_penable = 1'b0;
+        @(negedge pclk);
+        apb_penable = 1'b1;
+      end
+      if (faulty && waited == 1 && apb_fault == "select_drop")
+        break;
     end
+    access_end_cycle = pcycle;
     if (!completed) begin
       apb_psel = 1'b0;
       apb_penable = 1'b0;
@@ -875,6 +977,8 @@ module cte_tb;
     if (error && !write && read_data !== 32'h0)
       fail($sformatf("apb_prdata: expected 0 with PSLVERR at %03h, got %08h", address, read_data));
     @(posedge pclk);
+    if (faulty && apb_fault == "enable_hold")
+      @(posedge pclk);
     apb_release_pending = 1'b1;
   endtask
 
@@ -1414,6 +1518,14 @@ module cte_tb;
     read_check(FRAMES, 32'h0000_5678, "FRAMES after errors");
     read_check(ALPHA, 32'h5, "ALPHA after errors");
     read_check(IRQ_ENABLE, 32'h1, "IRQ_ENABLE after errors");
+
+    // accesses back to back, then with up to three idle cycles between them
+    test_phase = "accesses back to back";
+    apb_sequence(200, 0);
+    test_phase = "accesses with idle cycles";
+    apb_sequence(200, 3);
+    if (apb_fault_pending)
+      fail($sformatf("bench: apb_fault %s found no access to go with", apb_fault));
 
     // STOP while idle does nothing
     test_phase = "STOP while idle does nothing";
@@ -2157,6 +2269,87 @@ module cte_tb;
     range_enable = 1'b0;
   endtask
 
+  // Register accesses back to back and with idle cycles between them, while no run is
+  // active, each judged against the register model. An access without wait states takes
+  // exactly its setup and access cycle, and the next setup follows after the idle cycles.
+  task automatic apb_sequence(input int accesses, input int most_idle);
+    logic [11:0] registers [0:4];
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] expected;
+    bit          write;
+    bit          expect_error;
+    bit          no_wait;
+    bit          faulted;
+    int          kind;
+    int          idle;
+    int          slot;
+    longint      previous_end;
+    registers = '{CTRL, STATUS, FRAMES, ALPHA, IRQ_ENABLE};
+    previous_end = -1;
+    for (int i = 0; i < accesses; i++) begin
+      kind = random_range(0, 9);
+      slot = random_range(0, 4);
+      write = kind < 5;
+      expect_error = 1'b0;
+      data = random32();
+      case (kind)
+        0, 1: address = registers[random_range(2, 4)] | 12'(random_range(0, 3));
+        2: address = STATUS;
+        3: begin
+          address = CTRL;
+          data = {data[31:2], data[1], 1'b0};
+        end
+        4: begin
+          address = chance(50) ? NF_BASE + 12'(4 * slot) : 12'h014 + 12'(4 * slot);
+          expect_error = 1'b1;
+        end
+        5, 6: address = registers[slot] | 12'(random_range(0, 3));
+        7: begin
+          address = 12'h200 + 12'(4 * slot);
+          expect_error = 1'b1;
+        end
+        default: address = NF_BASE + 12'(4 * random_range(0, 63));
+      endcase
+      case (address & 12'hFFC)
+        FRAMES: expected = {16'd0, model_frames};
+        ALPHA: expected = {28'd0, model_alpha};
+        IRQ_ENABLE: expected = {31'd0, model_irq_enable};
+        default: expected = 32'h0;
+      endcase
+      if (!write && address >= NF_BASE && address < NF_BASE + 12'd256)
+        expected = {4'h0, floor_model[(address - NF_BASE) >> 2][27:0]};
+      no_wait = no_wait_access(write, address, data);
+
+      // Waiting on rising edges leaves the falling edge that ends the last access to the
+      // release block, which would otherwise race with the next setup.
+      idle = random_range(0, most_idle);
+      if (i != 0)
+        repeat (idle) @(posedge pclk);
+      arm_fault(write, address);
+      faulted = apb_fault_armed;
+      if (write)
+        apb_write(address, data, expect_error, $sformatf("sequence access %0d", i));
+      else if (expect_error)
+        read_error(address, $sformatf("sequence access %0d", i));
+      else
+        read_check(address, expected, $sformatf("sequence access %0d", i));
+
+      if (previous_end >= 0 && access_setup_cycle != previous_end + 1 + idle)
+        fail($sformatf("APB: sequence access %0d set up in pclk cycle %0d, expected %0d after %0d idle cycles",
+                       i, access_setup_cycle, previous_end + 1 + idle, idle));
+      if (no_wait && access_end_cycle != access_setup_cycle + 1)
+        fail($sformatf("apb_pready: sequence access %0d to %03h ended %0d cycles after its setup, expected 1",
+                       i, address, access_end_cycle - access_setup_cycle));
+
+      // FRAMES read back after a fault, which shows what the slave made of it
+      if (faulted)
+        read_check(FRAMES, {16'd0, model_frames}, $sformatf("FRAMES read back after the %s fault", apb_fault));
+      previous_end = access_end_cycle;
+    end
+    check_status(1'b0, 1'b0, "after the access sequence");
+  endtask
+
   // Watchdog
   initial begin
     #1;
@@ -2171,6 +2364,12 @@ module cte_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("doppler_latency=%d", doppler_latency));
     void'($value$plusargs("doppler_jitter=%d", doppler_jitter));
+    if ($value$plusargs("apb_fault=%s", apb_fault)) begin
+      apb_fault_pending = 1'b1;
+      if (!(apb_fault inside {"no_setup", "long_setup", "address_change", "write_change", "data_change",
+                              "enable_drop", "select_drop", "enable_hold", "enable_alone"}))
+        fail($sformatf("bench: unknown apb_fault %s", apb_fault));
+    end
     if (doppler_latency < 0 || (doppler_latency == 0 && doppler_jitter != 0))
       fail("bench: doppler_latency must be 0 or more, and doppler_jitter needs a latency of 1 or more");
     if (!$value$plusargs("period_ns=%f", clk_period))
