@@ -10,6 +10,16 @@ propagated, the analysis is on-chip variation, and recovery, removal and clock g
 are on. The corners are the kit's ``slow_1p08V_125C`` with the SRAM's ``slow_1p08V_125C``
 view, and ``fast_1p32V_m40C`` with the SRAM's ``fast_1p32V_m55C`` view.
 
+The top SDC counts its port budgets from the mean clock arrival at the top's own
+registers, as the top's sign-off does, where the lanes are macros. Until commit ``9d48578``
+the flat session took that mean over every clock sink, the lanes' registers and SRAMs
+included, and so counted from 0.08 ns (fast) and 0.27 ns (slow) earlier than sign-off. The
+three hold misses of -0.013 ns at the ``bin_data`` inputs in the earlier runs below were
+that offset (+0.065 ns with it removed, as in the top's sign-off). The session now disables
+the cells that each lane's clock pin drives while the top SDC is read, and fails if a
+reference pin lies inside a lane (seen to fail on
+``tests/cases/flat_timing_lane_reference.sdc``).
+
 A context fails on negative setup or hold slack. A session fails before timing anything when
 a file cannot be read, a cell or module stays unlinked, a lane instance has no SPEF, or a
 loaded net has no parasitics or parasitics for only some of its pins.

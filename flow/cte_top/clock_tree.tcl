@@ -80,15 +80,21 @@ proc top_move_iterms {iterms net} {
   }
 }
 
-# Lane clock-tree path from the lane's slow view: the latest arrival at the
-# lane's registers behind its clock pin, in ns. A view without it stops the run.
+# Mean clock arrival at the lane's registers behind its clock pin, in ns, as
+# the lane's slow abstract session measured it: the reference of the lane's
+# port budgets, which the top's own registers are balanced to. The view's
+# max_clock_tree_path is the latest register and put the top's registers
+# 0.35 to 0.43 ns after the lanes' mean. A missing value stops the run.
 proc top_lane_latency {} {
-  set file_name $::env(TOP_LANE_SLOW_LIB)
-  set text [read [set channel [open $file_name]]]
+  set file_name $::env(TOP_LANE_MEAN)
+  if {![file readable $file_name]} {
+    utl::error FLW 989 "no mean lane clock arrival in $file_name"
+  }
+  set channel [open $file_name]
+  set latency [string trim [read $channel]]
   close $channel
-  if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} \
-          $text -> latency]} {
-    utl::error FLW 989 "no max_clock_tree_path rise value in $file_name"
+  if {![string is double -strict $latency]} {
+    utl::error FLW 989 "no mean lane clock arrival in $file_name"
   }
   return $latency
 }

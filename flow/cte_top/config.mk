@@ -10,7 +10,9 @@ export NUM_CORES = 4
 
 # Lane views
 TOP_LANE_VIEWS ?= $(PROJECT_ROOT)/build/cte_lane/abstract
-export ADDITIONAL_LEFS = $(TOP_LANE_VIEWS)/cte_lane.lef
+# The abstract with antenna values at the lane's pins, written by lane_lef.tcl
+export TOP_LANE_LEF ?= $(PROJECT_ROOT)/build/cte_top/lane/cte_lane.lef
+export ADDITIONAL_LEFS = $(TOP_LANE_LEF)
 export ADDITIONAL_LIBS = $(TOP_LANE_VIEWS)/cte_lane_slow.lib
 export ADDITIONAL_SLOW_LIBS = $(TOP_LANE_VIEWS)/cte_lane_slow.lib
 export ADDITIONAL_FAST_LIBS = $(TOP_LANE_VIEWS)/cte_lane_fast.lib

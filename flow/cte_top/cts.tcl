@@ -26,7 +26,7 @@ foreach round {1 2} {
 lassign [lane_arrival_range $lane_pins slow] lanes_earliest lanes_latest
 set lane_latency [top_lane_latency]
 set target [expr {($lanes_earliest + $lanes_latest) / 2.0 + $lane_latency}]
-utl::info FLW 984 [format "lane clock pins %.3f to %.3f ns, lane tree %.3f ns: the top's flops at %.3f ns at slow" \
+utl::info FLW 984 [format "lane clock pins %.3f to %.3f ns, lane registers %.3f ns behind them: the top's flops at %.3f ns at slow" \
                      $lanes_earliest $lanes_latest $lane_latency $target]
 
 # Late branches
@@ -89,20 +89,48 @@ foreach round {1 2} {
   estimate_parasitics -placement
 }
 
-# Clock pins left on a long wire get a buffer of their own beside them
-set slow_pins {}
+# Clock pins left on a long wire
+# The tree builder can leave a leaf buffer driving flops up to 1 mm away, and
+# their clock pins then see slow edges. A buffer on that leaf net beside them
+# made them 0.4 ns later than the other port registers. Instead, such pins
+# get a buffer beside them for each group of up to 8 along the strip, fed
+# from the net ahead of their leaf buffer.
+set slow_groups {}
 foreach pin [lane_flop_clock_pins] {
   if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $::lane_clock_slew_limit} {
-    lappend slow_pins $pin
+    dict lappend slow_groups [get_full_name [get_nets -of_objects $pin]] $pin
   }
 }
-foreach pin $slow_pins {
-  set input_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-  set leaf_net [lane_place_buffer clock_leaf_[incr ::lane_delay_count] sg13g2_buf_4 $input_net \
-                  {*}[lane_pin_centre [list $pin]]]
-  lane_move_pins [list $pin] $leaf_net
+set slow_count 0
+dict for {net_name pins} $slow_groups {
+  set net [sta::sta_to_db_net [get_nets $net_name]]
+  set feed $net
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    set feed [[[$driver getInst] findITerm A] getNet]
+  }
+  # groups of up to 8 pins within 100 um of the group's first, along x
+  set pins [lsort -real -index 1 [lmap pin $pins {list $pin {*}[lane_pin_centre [list $pin]]}]]
+  while {[llength $pins] > 0} {
+    lassign [lindex $pins 0] first_pin first_x first_y
+    set group {}
+    set rest {}
+    foreach item $pins {
+      lassign $item pin x y
+      if {[llength $group] < 8 && abs($x - $first_x) + abs($y - $first_y) <= 100.0} {
+        lappend group $pin
+      } else {
+        lappend rest $item
+      }
+    }
+    set leaf_net [lane_place_buffer clock_leaf_[incr ::lane_delay_count] $::lane_branch_buffer $feed \
+                    {*}[lane_pin_centre $group]]
+    lane_move_pins $group $leaf_net
+    incr slow_count [llength $group]
+    set pins $rest
+  }
 }
-utl::info FLW 987 "[llength $slow_pins] clock pins over [expr {$::lane_clock_slew_limit * 1000}] ps at slow got a buffer"
+utl::info FLW 987 "$slow_count clock pins over [expr {$::lane_clock_slew_limit * 1000}] ps at slow moved to buffers of their own"
 detailed_placement
 estimate_parasitics -placement
 utl::info FLW 988 [format "lane clock pins %.3f to %.3f ns at slow" {*}[lane_arrival_range $lane_pins slow]]

@@ -2,12 +2,17 @@
 # Sign-off of the routed top found the APB reset synchronizer's registers
 # clocked 1.2 ns before the other APB port registers, tree buffers over the
 # kit's fanout limit of 8, long scan-enable wires to the gate copies, a scan
-# output without a port buffer, and one hold miss. All are mended here on the
-# routed database, and only the nets whose pins change are routed again.
+# output without a port buffer, and one hold miss. A later one missed setup
+# on wires that detour round the lanes, which the repairs had timed on
+# placement estimates. All are mended here on the routed database, timed on
+# extracted parasitics, and only the nets whose pins change are routed again,
+# in rounds until the extracted slack holds.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 source $::env(TOP_FLOW_DIR)/clock_tree.tcl
+source $::env(TOP_FLOW_DIR)/detours.tcl
+source $::env(COMMON_FLOW_DIR)/extract.tcl
 set_propagated_clock [all_clocks]
 
 # Grid straps over the lanes, for a database whose floorplan was built
@@ -16,23 +21,135 @@ source $::env(TOP_FLOW_DIR)/grid_trim.tcl
 top_trim_grid
 
 set block [ord::get_db_block]
-set pins_before {}
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {set iterm}]]
+
+# Procedures for each round
+# Pins of every net, so that a round finds the nets whose pins it changed
+proc top_net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {set iterm}]]
+  }
+  return $pins
 }
 
-# Wire estimates
-# The repairs read placement estimates: with the routed top's extracted
-# parasitics loaded, repair_design took every new net for a short one and
-# drove 0.5 pF wires from sg13g2_buf_1 (3 ns edges). The margins below cover
-# the step from the estimates to sign-off's extraction.
-estimate_parasitics -placement
+proc top_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
 
+# Parasitics for the repairs: the routed wires as extracted, which sign-off's
+# match, and placement estimates for the nets that a repair makes or changes.
+# Placement estimates alone took every wire for its Manhattan length: the
+# second ECO met on them and missed by 0.46 ns at sign-off, on two wires of
+# 0.5 pF that detour round a lane.
+# Each round's wires are extracted at the typical corner, and the slow and
+# fast parasitics are that SPEF with its capacitance unit scaled, as sign-off
+# scales them. adjust_rc for a second corner in one session scales the
+# previous corner's values again (slow came out at 1.12 / 0.88 of nominal).
+proc top_extract {round} {
+  set typical $::env(RESULTS_DIR)/eco_round${round}_typ.spef
+  extract_spef typ $typical
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set input [open $typical]
+    set output [open $::env(RESULTS_DIR)/eco_round${round}_$corner.spef w]
+    set scaled 0
+    while {[gets $input line] >= 0} {
+      if {!$scaled && [regexp {^\*C_UNIT 1 PF$} $line]} {
+        set line "*C_UNIT $scale PF"
+        set scaled 1
+      }
+      puts $output $line
+    }
+    close $input
+    close $output
+    if {!$scaled} {
+      utl::error FLW 969 "no *C_UNIT 1 PF line in $typical"
+    }
+  }
+}
+
+# Read after the incremental global route has started: read before it, the
+# repairs stop with EST-0104 (inconsistent parasitics state).
+proc top_read_extraction {round} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_round${round}_$corner.spef
+  }
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  utl::info FLW 971 [format "round %s on extracted parasitics: setup %.3f ns, hold %.3f ns" $round \
+                       [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
+  report_checks -path_delay max -group_path_count 5 -format end
+  report_checks -path_delay min -group_path_count 5 -format end
+  return [list $setup $hold]
+}
+
+# Only new and resized cells move in legalization; returns the resized ones
+proc top_legalize {masters_before} {
+  set held {}
+  set resized {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name]} {
+      continue
+    }
+    if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+      lappend resized $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  return $resized
+}
+
+# Nets whose pins changed or moved lose their wires and are routed again
+proc top_reroute {pins_before resized} {
+  set moved {}
+  foreach inst $resized {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        dict set moved [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  set rerouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    set pins [lsort [lmap iterm [$net getITerms] {set iterm}]]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins || [dict exists $moved $name]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr rerouted
+    }
+  }
+  utl::info FLW 995 "$rerouted nets to route again"
+  global_route -end_incremental
+  detailed_route {*}$::top_route_args
+
+  # Rerouted nets can break antenna rules again
+  for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$::top_route_args
+  }
+}
+set ::top_route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
+                        -droute_end_iter 64 -verbose 1]
+
+set pins_before [top_net_pins]
 remove_fillers
-set masters_before {}
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
+set masters_before [top_masters]
+
+estimate_parasitics -placement
 global_route -start_incremental
 
 # APB clock at the south edge
@@ -116,75 +233,47 @@ foreach port [$block getBTerms] {
 }
 utl::info FLW 994 "$added scan outputs got a port buffer"
 
-# Slew and capacitance
-# The gate copies hang on the scan-enable nets of their originals, up to
-# 2.5 mm away.
-estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
+# Wires round the lanes
+set split [top_split_detours $::lane_branch_buffer $::env(TOP_DETOUR_SPACING) $::env(TOP_DETOUR_RATIO)]
+utl::info FLW 972 "$split nets that detour round a lane got buffers along their path"
+
+# Cells added so far are placed and their nets routed before the repairs,
+# which then read those nets extracted. Parasitics read before such edits
+# stop the repairs with EST-0104 (inconsistent parasitics state).
+top_reroute $pins_before [top_legalize $masters_before]
 
 # Setup and hold
 # Buffer removal stops with GRT-0703 in incremental global routing (a removed
 # buffer's routed pin has no segment), so the ECO only sizes and adds.
-repair_timing -setup -setup_margin 0.05 -match_cell_footprint -skip_buffer_removal -verbose
 # The APB scan input's hold miss at the fast corner came out 0.3 ns worse
 # after routing than the estimate showed, so pclk paths are repaired against
 # 0.3 ns more uncertainty than the SDC's, which is put back afterwards.
-set_clock_uncertainty -hold 0.9 [get_clocks pclk]
-repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
-set_clock_uncertainty -hold 0.6 [get_clocks pclk]
-
-# Only new and resized cells may move
-set held {}
-set resized {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters_before $name]} {
-    continue
-  }
-  if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-    lappend resized $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
+proc top_repair_timing {} {
+  repair_timing -setup -setup_margin 0.05 -match_cell_footprint -skip_buffer_removal -verbose
+  set_clock_uncertainty -hold 0.9 [get_clocks pclk]
+  repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
+  set_clock_uncertainty -hold 0.6 [get_clocks pclk]
 }
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-# Nets whose pins changed or moved lose their wires and are routed again
-set moved {}
-foreach inst $resized {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-      dict set moved [[$iterm getNet] getName] 1
-    }
+# Repair rounds on extracted parasitics, until the slack holds. The first
+# also mends slew, capacitance and wire length; the gate copies hang on the
+# scan-enable nets of their originals, up to 2.5 mm away.
+for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
+  top_extract $round
+  global_route -start_incremental
+  lassign [top_read_extraction $round] setup hold
+  set pins_before [top_net_pins]
+  set masters_before [top_masters]
+  if {$round > 1 && $setup >= 0 && $hold >= 0} {
+    global_route -end_incremental
+    break
   }
-}
-set rerouted 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  set pins [lsort [lmap iterm [$net getITerms] {set iterm}]]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins || [dict exists $moved $name]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
+  if {$round == 1} {
+    repair_design -max_wire_length $::env(TOP_ECO_WIRE_UM) -slew_margin 20 -cap_margin 20 \
+      -match_cell_footprint -verbose
   }
-}
-utl::info FLW 995 "$rerouted nets to route again"
-global_route -end_incremental
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
-                  -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
-
-# Rerouted nets can break antenna rules again
-for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route {*}$route_args
+  top_repair_timing
+  top_reroute $pins_before [top_legalize $masters_before]
 }
 
 # The checker gives antennanp diodes no credit on Metal2 here (the required
@@ -227,18 +316,11 @@ for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
     break
   }
   global_route -start_incremental
-  set held {}
+  set masters_after {}
   foreach inst [$block getInsts] {
-    if {$inst ni $resized && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
+    dict set masters_after [$inst getName] [expr {$inst in $resized ? "" : [[$inst getMaster] getName]}]
   }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
+  top_legalize $masters_after
   foreach inst $resized {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -248,8 +330,13 @@ for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
     }
   }
   global_route -end_incremental
-  detailed_route {*}$route_args
+  detailed_route {*}$::top_route_args
 }
+# Same-net Metal2 notches that the router leaves
+source $::env(TOP_FLOW_DIR)/notch_patch.tcl
+
+top_extract final
+top_read_extraction final
 
 filler_placement $::env(FILL_CELLS)
 global_connect

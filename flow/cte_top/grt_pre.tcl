@@ -57,3 +57,44 @@ utl::info FLW 991 "$::top_antenna_count antenna cells beside the lanes' inputs a
 global_connect
 detailed_placement
 utl::info FLW 992 "placement violations [check_placement -verbose]"
+
+# Lane gates in the antenna check
+# The lane's LEF gives each input its gate area and, as ANTENNAMAXAREACAR,
+# the ratio that the lane's own wiring already puts on that gate, which
+# OpenROAD's checker does not read. Each input's gate area is scaled here to
+# the part of the limit that the lane leaves, so that the repair after global
+# routing counts both levels. Where the lane leaves less than a tenth, a
+# tenth is kept, and the repair then puts a diode on the pin for almost any
+# wire of the top's.
+set tech [ord::get_db_tech]
+set lane_master [[ord::get_db] findMaster $::top_lane_cell]
+set gates {}
+set lane_ratios {}
+set handle [open $::env(TOP_LANE_LEF)]
+while {[gets $handle line] >= 0} {
+  if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+  } elseif {[regexp {^\s*ANTENNAGATEAREA\s+(\S+)\s+LAYER\s+(\S+)} $line -> area layer]} {
+    dict set gates $pin [list $area $layer]
+  } elseif {[regexp {^\s*ANTENNAMAXAREACAR\s+(\S+)} $line -> ratio]} {
+    if {![dict exists $lane_ratios $pin] || [dict get $lane_ratios $pin] < $ratio} {
+      dict set lane_ratios $pin $ratio
+    }
+  }
+}
+close $handle
+set scaled 0
+set floored 0
+dict for {pin gate} $gates {
+  lassign $gate area layer_name
+  set layer [$tech findLayer $layer_name]
+  set limit [[$layer getDefaultAntennaRule] getCAR]
+  set left [expr {$limit - ([dict exists $lane_ratios $pin] ? [dict get $lane_ratios $pin] : 0)}]
+  if {$left < 0.1 * $limit} {
+    set left [expr {0.1 * $limit}]
+    incr floored
+  }
+  set model [[$lane_master findMTerm $pin] createDefaultAntennaModel]
+  $model addGateAreaEntry [expr {$area * $left / $limit}] $layer
+  incr scaled
+}
+utl::info FLW 959 "$scaled lane inputs checked against what the lane's wiring leaves of the limit, $floored of them at a tenth"

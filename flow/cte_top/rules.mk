@@ -22,6 +22,8 @@ top_run = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 TOP_VIEWS := $(or $(TOP_LANE_VIEWS),build/cte_lane/abstract)
 TOP_LANE_GDS ?= build/cte_lane/eco/6_final.gds
 TOP_LANE := $(TOP_VIEWS)/cte_lane.lef $(TOP_VIEWS)/cte_lane_slow.lib $(TOP_VIEWS)/cte_lane_fast.lib
+export TOP_LANE_LEF := $(TOP_BUILD)/lane/cte_lane.lef
+TOP_LANE += $(TOP_LANE_LEF)
 TOP_RTL := $(sort $(wildcard rtl/cte_top*.sv)) rtl/cte_sync.sv rtl/cte_reset_sync.sv rtl/cte_clock_gate.sv
 TOP_SDCS := constraints/cte_top_func.sdc constraints/cte_top_shift.sdc $(TOP_FLOW)/cte_top.sdc
 TOP_COMMON := flow/common/checks.tcl flow/common/scan.tcl flow/common/make_tracks.tcl
@@ -45,6 +47,13 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_RTL) $(TOP_SDCS) $(TOP_LANE) $(TOP_FLOW)/confi
 	scripts/lane_cells.sh $(TOP_RESULTS)/1_2_yosys.v
 	$(call top_run,$(TOP_FLOW)/sdc_check.tcl,1_3_sdc_check)
 
+# The lane's abstract with the antenna values of its pins, taken from the
+# database that the abstract was written from
+$(TOP_LANE_LEF): $(TOP_VIEWS)/cte_lane.lef $(LANE_ABSTRACT_ODB) $(TOP_FLOW)/lane_lef.tcl
+	mkdir -p $(@D)
+	TOP_LANE_ABSTRACT=$(abspath $<) TOP_LANE_ODB=$(abspath $(LANE_ABSTRACT_ODB)) \
+	  $(call top_run,$(TOP_FLOW)/lane_lef.tcl,0_lane_lef)
+
 # Floorplan: outline, lanes, scan flops, grid
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_COMMON) $(TOP_FLOW)/fastroute.tcl \
     $(TOP_FLOW)/outline.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/scan_replace.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/pdn_post.tcl $(TOP_FLOW)/grid_trim.tcl
@@ -63,7 +72,7 @@ $(TOP_BUILD)/cte_top_placed.png: $(TOP_RESULTS)/3_place.odb flow/common/save_ima
 	LANE_IMAGE=$@ LANE_ODB=$< $(call top_run,flow/common/save_image.tcl,3_8_image)
 
 # Own clock structure, the tree builder on the strips' branches, balancing and repair
-TOP_CTS_SCRIPTS := $(TOP_FLOW)/backend.mk $(TOP_FLOW)/cts_pre.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_tree.tcl flow/cte_lane/clock_tree.tcl
+TOP_CTS_SCRIPTS := $(TOP_VIEWS)/cte_lane_slow_mean.txt $(TOP_FLOW)/backend.mk $(TOP_FLOW)/cts_pre.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_tree.tcl flow/cte_lane/clock_tree.tcl
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_SCRIPTS)
 	$(TOP_ORFS) do-cts
 
@@ -76,7 +85,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/strip_overflow.
 	$(call top_run,$(TOP_FLOW)/strip_overflow.tcl,5_2_strips)
 
 # Detailed route and fill cells, on 8 threads
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW)/notch_patch.tcl
 	$(TOP_ORFS) NUM_CORES=8 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, netlist, parasitics and GDS with the lane's layout merged
@@ -87,7 +96,8 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.gds
 
 # ECO on the routed database for the last misses, written under eco/ as a
 # fill-stage database, then the final report and GDS from it
-$(TOP_ECO)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(TOP_FLOW)/eco.tcl
+$(TOP_ECO)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/detours.tcl \
+    $(TOP_FLOW)/eco.mk $(TOP_FLOW)/notch_patch.tcl flow/common/extract.tcl
 	rm -rf $(TOP_ECO)
 	mkdir -p $(TOP_ECO)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/5_route.sdc $(TOP_ECO)/
