@@ -14,16 +14,16 @@ where the hold column gives the worst of the four instances.
 Before rebudget
 ---------------
 
-The figures were made by ``make budget-table`` at commit ``4322c94``. The netlists and
+The figures were made by ``make budget-table`` at commit ``afe51e7``. The netlists and
 parasitics were the final views from signoff, with propagated clocks.
 The inputs were:
 
 * ``build/signoff/cte_lane/layout/final.v`` (md5 ``dcc03263febb5bf5caa7d25a711b6ea9``)
-* ``build/signoff/cte_top/layout/final.v`` (md5 ``211a380c4cade60c9814ae892f528de8``)
-* ``build/signoff/cte_lane/parasitics/fast_1p32V_m40C.spef`` (md5 ``8b85a4cf8ad75cc8bda782a8c7d130b2``)
-* ``build/signoff/cte_lane/parasitics/slow_1p08V_125C.spef`` (md5 ``7f5fa76a510ef3ab6d8a5de357142ec5``)
-* ``build/signoff/cte_top/parasitics/fast_1p32V_m40C.spef`` (md5 ``77c569d2e33494cad0e33876bfec0ecc``)
-* ``build/signoff/cte_top/parasitics/slow_1p08V_125C.spef`` (md5 ``652bdad70feb9689321174875847d3aa``)
+* ``build/signoff/cte_top/layout/final.v`` (md5 ``51f6bcc004d35fc1c9b263d0d87169ee``)
+* ``build/signoff/cte_lane/parasitics/fast_1p32V_m40C.spef`` (md5 ``0ae0c0c2efe4a5413690fca0d2c583fb``)
+* ``build/signoff/cte_lane/parasitics/slow_1p08V_125C.spef`` (md5 ``c1dbdb5e6767f411c395ce0981c09b23``)
+* ``build/signoff/cte_top/parasitics/fast_1p32V_m40C.spef`` (md5 ``480eedea8443937abe236490633c6011``)
+* ``build/signoff/cte_top/parasitics/slow_1p08V_125C.spef`` (md5 ``8602871bc748445f2e5c0c7c0219831a``)
 * ``constraints/cte_top_func.sdc`` (md5 ``7b4dc186f447782c2513f3dd64ac46a1``)
 * ``constraints/cte_lane_func.sdc`` (md5 ``de8eb9150793d235a74296047e7ca5f5``)
 
@@ -43,145 +43,145 @@ The inputs were:
      - input
      - 1
      - 6.5
-     - 2.010
-     - 0.673
-     - 0.339
-     - -0.173
-     - 0.446
+     - 1.456
+     - 0.278
+     - 0.738
+     - 0.035
+     - 0.577
    * - ``in_data``
      - input
      - 128
      - 6.5
-     - 2.992
-     - 2.047
-     - 2.876
-     - 2.311
-     - 0.366
+     - 2.731
+     - 1.966
+     - 2.577
+     - 1.857
+     - 0.444
    * - ``in_ready``
      - output
      - 1
      - 6.5
-     - 2.145
-     - 0.188
-     - 0.184
-     - 0.326
-     - 0.614
+     - 2.818
+     - 1.042
+     - 0.678
+     - 0.943
+     - 0.571
    * - ``out_valid``
      - output
      - 1
      - 4.0
-     - 1.451
-     - 3.286
-     - -0.476
-     - 1.287
-     - 0.469
+     - 1.957
+     - 3.448
+     - 0.139
+     - 1.166
+     - 0.496
    * - ``out_data``
      - output
      - 128
      - 4.0
-     - 5.873
-     - 6.808
-     - 5.866
-     - 6.393
-     - 0.076
+     - 6.057
+     - 6.774
+     - 5.540
+     - 6.450
+     - 0.055
    * - ``out_ready``
      - input
      - 1
      - 4.0
-     - 2.745
-     - 4.108
-     - 0.462
-     - 1.984
-     - 0.581
+     - 2.870
+     - 4.179
+     - 0.408
+     - 1.956
+     - 0.555
    * - ``bin_valid``
      - input
      - 1
      - 4.0
-     - 2.806
-     - 4.170
-     - 0.946
-     - 2.324
-     - 0.522
+     - 2.758
+     - 4.218
+     - 0.776
+     - 2.098
+     - 0.505
    * - ``bin_data``
      - input
      - 160
      - 4.0
-     - 4.666
-     - 5.453
-     - 5.329
-     - 5.439
-     - 0.431
+     - 4.239
+     - 5.370
+     - 5.867
+     - 6.062
+     - 0.374
    * - ``mag_valid``
      - output
      - 1
      - 4.0
-     - 5.295
+     - 5.281
      - no path
-     - 6.701
+     - 6.476
      - no path
-     - 0.470
+     - 0.489
    * - ``mag_data``
      - output
      - 84
      - 4.0
-     - 6.515
-     - 7.445
-     - 6.726
-     - 6.820
-     - 0.074
+     - 6.721
+     - 7.383
+     - 6.617
+     - 6.634
+     - 0.061
    * - ``ctl_start``
      - input
      - 1
      - 5.0
-     - 4.285
-     - 4.881
-     - 2.686
-     - 0.781
-     - 0.944
+     - 4.467
+     - 5.186
+     - 2.704
+     - 1.291
+     - 0.843
    * - ``ctl_stop``
      - input
      - 1
      - 5.0
-     - 4.912
-     - 5.825
-     - 1.113
-     - 1.743
-     - 0.720
+     - 5.077
+     - 5.920
+     - 1.489
+     - 2.215
+     - 0.677
    * - ``ctl_frames``
      - input
      - 16
      - 5.0
-     - 4.007
-     - 5.171
-     - 0.825
-     - 1.367
-     - 0.321
+     - 3.945
+     - 5.277
+     - 0.690
+     - 1.404
+     - 0.314
    * - ``ctl_busy``
      - output
      - 1
      - 5.0
-     - 5.103
-     - 6.748
-     - 4.155
-     - 4.621
-     - 0.360
+     - 5.493
+     - 6.774
+     - 3.851
+     - 4.485
+     - 0.387
    * - ``ctl_done``
      - output
      - 1
      - 5.0
-     - 4.540
-     - 6.335
-     - 3.671
-     - 4.064
-     - 0.525
+     - 4.752
+     - 6.409
+     - 3.347
+     - 3.916
+     - 0.541
    * - ``rst_n``
      - input
      - 1
      - 5.0
-     - 2.217
-     - 2.968
-     - 5.122
-     - 5.676
-     - 0.685
+     - 2.281
+     - 3.059
+     - 5.228
+     - 5.791
+     - 0.641
 
 The same figures, with hold for each instance, are in ``budget_table.csv``.

@@ -321,3 +321,20 @@ notes; the gates above 220 do not, and stay open: no diode or buffer has been ad
 for them. Some gates inside ``u_lane2`` (for example 225.7 at 1373.7, 720.8) read the
 same in both GDS files, which suggests nets of the lane that the top's routing does not
 change; why only ``u_lane2`` shows them was not looked into.
+
+Checks on the rebuild at afe51e7
+--------------------------------
+
+``make four-state scan-flush idle-power`` (``NUM_CORES=2``) on the ECO databases of the top
+rebuilt at ``afe51e7`` and the lane rebuilt at ``e270551``, with the flow's typical
+extraction beside each:
+
+* four-state: ``FOUR-STATE PASS: 26 control outputs known after reset`` on the RTL and on
+  the netlists;
+* scan flush: ``SCAN-FLUSH PASS: 4 chains, 761 shift cycles (lane)`` and ``SCAN-FLUSH PASS:
+  21 chains, 1273 shift cycles (top)``;
+* idle power: ``IDLE-POWER PASS: idle 8.388 mW is 3.5% of the workload's 240.676 mW``
+  (typical corner).
+
+These netlists are those of a database whose routing fails sign-off on min-area patches
+(``runs/cte_top_route.rst``); the patches do not change the netlist.

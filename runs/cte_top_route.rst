@@ -382,3 +382,163 @@ stage and another sign-off run, for which the session had no time left. The seco
      - 350.0 mW, 279.2 mW of it in the four lanes
    * - cells placed, cell area
      - 28,466, 656,218 um2
+
+Closing the first budget set
+----------------------------
+
+Each miss of the rebuild above was traced to its cause and fixed in the flow scripts,
+and the top was rebuilt from synthesis at commit ``afe51e7`` on the lane rebuilt at
+``e270551`` (same views byte for byte as before). Trials ran in copies of the work tree
+under ``/var/cache`` from the databases of ``4322c94``; they are described here because
+they decided the fixes.
+
+Setup. An OpenROAD session with the kit's extraction showed both misses on wires that
+detour round a lane: the lanes' abstract obstructs Metal1 to Metal5 over the whole
+outline, so the router takes a wire from the north strip to the south strip round a
+lane, while placement estimates, which every repair read, take its Manhattan length. A
+grid search round the lane outlines found 34 two-pin nets in the ECO database whose path
+round the lanes is 1.3 times their estimate or more, up to 2,820 um for 1,576 um, each
+driven by one buffer. The ECO now
+
+* puts buffers every 1,400 um along such a path (``flow/cte_top/detours.tcl``),
+* reads the extracted parasitics of every routed net and places estimates only for the
+  nets that a repair makes or changes,
+* bounds any other wire at 1,500 um (RSZ-0065 puts the best repeater spacing at about
+  1,470 um), and
+* repeats repair and routing, up to three rounds, until the extracted slack holds.
+
+Three trials failed on the way and decided details. Parasitics read before the ECO's own
+edits stopped the repairs with EST-0104 (inconsistent parasitics state), so the edits are
+now placed and routed first. A second ``adjust_rc`` in one session scales the first
+corner's values again (the slow SPEF came out at 1.12/0.88 of nominal, and a trial read
+-0.444 ns where a fresh session read -0.242), so each round extracts once at typical and
+writes the slow and fast SPEF with the capacitance unit scaled, as sign-off scales them.
+Removing the single-fanout buffers of failing paths with ``remove_buffers`` before the
+incremental route left wires on other nets that the detailed router refused (DRT-1010,
+non-orthogonal wire, on 26 nets), so the ECO does not remove buffers. A first grid of
+20 um with the lanes' 10 um halo closed the channels and sent 33 nets on false detours
+(-1.939 ns after that step); the grid is now 10 um on the lanes' outlines. With buffers
+every 500 um, the ECO's edits took a trial from -0.26 ns to -0.569 ns; those buffers were
+the largest of the edits, so the spacing went to 1,400 um (not separated in a trial of
+its own).
+
+The second cause named for the south-west spare gate, an enable formed in the north
+strip, was not changed: once its wires were buffered along their path the gate's enable
+met with +0.15 ns, so no RTL change was made.
+
+Clock tree. The top's registers were balanced to the latest register of the lane
+(``max_clock_tree_path`` of the view, 2.066 ns behind the lane's pin), not to the mean
+that the lane's budgets count from. The slow abstract session now writes that mean
+(``cte_lane_slow_mean.txt``, 1.926 ns), and the tree script balances to it
+(FLW-0984: the top's flops at 3.724 ns instead of 3.864 ns).
+
+Port skew. The late ``u_bins.lane_bin_data`` registers hang on leaf nets of up to 1 mm
+(``clkbuf_3_0_0_u_bins.bin_clk`` drove 0.49 pF to eight sinks), and the script's buffer
+at each such clock pin made them later still. Grouping those pins behind one buffer fed
+from the net ahead of their leaf buffer was not enough: a trial's sign-off clocks check
+gave 0.816 ns at slow (21 registers over), because the wire to the new buffer is as long
+(``clock_leaf_21``, 0.50 ns). This rebuild carries that grouping; the further step is
+below.
+
+DRC. The M2.b marker was a notch inside one net (``_03158_``): a Via2 landing, 0.21 um on a
+0.20 um wire laid 5 nm off its track, came 0.2099 um from the inside corner of a jog of
+the same wire. The router checks spacing between nets only, and the technology LEF has no
+notch rule for Metal2, so it passed it. The same marker stood in the database before the
+ECO. ``flow/cte_top/notch_patch.tcl`` fills such notches with the net's own Metal2 after
+detailed routing and after the ECO, unless the fill would come within spacing of another
+net (it then stops, as it did on a probe net placed by hand; that case depends on one
+routed database and is not kept in ``tests/cases``). In this rebuild it found none.
+
+Antennas. The top now reads a copy of the lane abstract with each input's gate area and
+the lane's own antenna ratio at that gate (``flow/cte_top/lane_lef.tcl``, from the lane's
+final database: 0.109 to 2.902 um2; the lane's own ratio 2.8 to 301.1). OpenROAD's checker
+reads no such ratio, so ``grt_pre.tcl`` scales each input's gate area to the share of the
+limit that the lane's wiring leaves (a tenth at least, for 8 inputs), and the repair after
+global route gets 15 rounds (FLW-0959; GRT-0012 went from 516 to 11 nets).
+
+.. list-table:: Rebuild at afe51e7
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - clock tree
+     - FLW-0988: north strip flops 3.601 to 4.981 ns, south 3.555 to 4.258 ns at slow
+   * - detailed route
+     - 0 violations; 0 notches to fill
+   * - ECO round 0 (extracted, before any edit)
+     - setup -0.099 ns, hold -0.231 ns
+   * - ECO edits
+     - 31 detours buffered; repair_design 549 slew and 160 long-wire violations, 380
+       buffers in 606 nets, 140 resized; 212 hold endpoints repaired
+   * - ECO round 1 (extracted)
+     - setup -0.122 ns (``u_adder_final.sum[91]``), hold -0.253 ns (before its repair)
+   * - ECO round 2 and final (extracted)
+     - setup +0.146 ns (south-west spare gate +0.15, ``u_lane3/in_valid`` +0.17), hold
+       +0.037 ns
+
+``signoff run signoff/cte_top.toml -j 6 --record`` on this database (work tree at
+``afe51e7``, 00:53 to about 01:45 UTC on 2026-12-25) ended::
+
+   FAIL  antenna      0 of 1 items passed
+           fail nets: 5 nets break an antenna rule: net23692 on Metal2 at u_lane0/in_data[65] (ratio 271.42, at most 200.00), ...
+   FAIL  slack        39 of 40 items passed
+           fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row ...: remove the row
+   OPEN  clocks       14 of 16 items passed
+           fail port_skew/func/slow_1p08V_125C/clk: 0.79023 ns (at most 0.5), u_bins.lane_bin_data[130]$_DFF_P_/CLK at 4.515, mean 3.725; 21 of 1305 port registers over
+   FAIL  routing      5 of 9 items passed
+           fail rules/Min_Area/Metal2: 7148 ...
+           note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+   PASS  lvs          10 of 10 items passed
+   FAIL  drc          3 of 8 items passed
+           fail rule/M2.d: 19378 of 'Min. Metal2 area (µm²) = 0.144' ...
+           fail pending/rule/M2.b: nothing fails under the pending row cte_top:drc:rule/M2.b: remove the row
+   SIGNOFF FAIL cte_top (not signed off): 25 passed; failed: routing, antenna, drc, slack; open: clocks
+
+What it showed:
+
+* Setup is met at every corner and mode: +0.151 ns at func/slow, hold +0.037 ns. The
+  slack row failed only because it still stood; it is removed.
+* The M2.b notch is gone (the rebuild's route left none).
+* Routing and DRC broke on a new class, made by the ECO itself. ``extract_parasitics``
+  drops the router's patches from every wire it reads (sign-off's own note above), and the
+  ECO ran it inside its own session, last after the final detailed route, before writing the
+  database. Every net that the rounds did not route again lost its min-area patches
+  (``_00007_`` is a single Metal1 point at its pin in the ECO database, a routed net before
+  it). LVS passed, so no net is open. From the next commit the ECO writes each round's
+  database and extracts it in a session of its own (``flow/cte_top/eco_extract.tcl``);
+  this was run once on a routed database (three SPEFs, ``*C_UNIT 1.12 PF`` for slow) but
+  not yet through an ECO.
+* Antennas: sign-off reads the lane inputs' gate areas from the database, which
+  ``grt_pre.tcl`` scaled to the share of the limit that the lane's wiring leaves, so it
+  counts both levels; five lane inputs stay over the limit after the repair after global
+  route and the ECO's rounds.
+* Port skew improved only a little (0.790 ns against 0.827). The grouped buffers still end
+  a 1 mm wire.
+
+Port skew, a further step (not yet signed off). The next commit lets each group of late
+clock pins take its clock one level nearer the root while it is later than the target by
+``TOP_TRIM_NS`` (0.25 ns), up to three times. In a copy of the flow from this rebuild's
+placement, the tree step then gave the north strip's flops 3.601 to 4.441 ns at slow
+(FLW-0988, 22 moves) instead of 3.601 to 4.981 ns; its ECO was stopped when the
+extraction fault above was found, so no sign-off figure stands for it.
+
+.. list-table:: Sign-off at afe51e7
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, worst
+     - +0.151 ns (func, slow)
+   * - hold slack, worst (func, fast)
+     - +0.037 ns
+   * - port skew, worst
+     - 0.790 ns slow, 0.556 typical
+   * - routing, DRC
+     - min-area errors on Metal2 to Metal4 (7,148, 1,808, 970 nets; deck M2.d 19,378,
+       M3.d 4,942, M4.d 2,829), M3.a 4; no M2.b
+   * - antenna
+     - 5 nets at lane inputs
+   * - LVS, IR, power, electrical, crossings, equivalence
+     - pass; power on the workload 350.1 mW
+   * - cell area
+     - 659,610 um2

@@ -491,10 +491,54 @@ name, so those nets were left partly annotated. ``scripts/placed_views.tcl`` now
 such nets in its own views. An extracted SPEF names its nodes the same way and is expected
 to show the same fault, so the lane's clock buffers should get names of their own.
 
+Final views at afe51e7
+----------------------
+
+``make flat-timing budget-table clock-insertion`` at commit ``afe51e7`` read the final
+views from the top's sign-off run recorded in ``runs/cte_top_route.rst`` (section Closing
+the first budget set) and the lane's at ``e270551``, with the top's budget reference taken
+over the top's own registers. All four contexts pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - context
+     - setup worst (ns)
+     - hold worst (ns)
+     - failing endpoints
+   * - func/slow
+     - +0.035
+     - +0.164
+     - 0
+   * - func/fast
+     - +3.208
+     - +0.037
+     - 0
+   * - shift/slow
+     - +2.486
+     - +0.164
+     - 0
+   * - shift/fast
+     - +6.831
+     - +0.037
+     - 0
+
+The worst setup path is ``rfft_valid`` into ``u_lane3/in_valid`` (+0.035 ns; -0.455 ns on
+the earlier views with the corrected reference). Clock insertion passes in all four
+contexts: the latest sink is ``u_bins.lane_bin_data[130]`` at 4.741 ns (func/slow,
+derated, limit 5.1 ns), against 4.885 ns before. The budget table is
+``runs/budget_table.rst`` (before rebudget).
+
+These views come from a top database whose routing and DRC fail sign-off (the router's
+patches dropped by the ECO's extraction). The patches are min-area metal on wires that
+stay where they are, so they change the parasitics very little, but the figures are from
+that database and are to be taken again on a clean one.
+
 Not done
 --------
 
 The sections from Placed estimates on were made on placed databases, before any final
 view existed; the sections Final views, Final views after the second top ECO and Final
-views after the top's rebuild hold the figures from final views. The lanes' budgets have
-not been set again (the "after rebudget" column).
+views after the top's rebuild and Final views at afe51e7 hold the figures from final
+views. The lanes' budgets have not been set again (the "after rebudget" column);
+``scripts/rebudget.py`` proposes the moves from the pin files but was not applied.

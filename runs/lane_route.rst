@@ -319,3 +319,16 @@ The last run's lines, in the order they finished::
    PASS  lvs          10 of 10 items passed
    PASS  record       20 of 20 items passed
    SIGNOFF PASS cte_lane: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+Rebuild with the outline in the configuration
+---------------------------------------------
+
+At commit ``e270551`` the lane's die and core stand in ``flow/cte_lane/config.mk`` instead
+of being derived from the netlist on every run. ``make lane-eco lane-abstract`` rebuilt
+the lane from synthesis (22:03 to 22:40 UTC on 2026-12-24): the floorplan hook reported
+the same outline (FLW-0922: core 1680.96 x 1043.28 um, corridor 289.98 um, band 252.54
+um, 52.5%), and the ECO's DEF, the LEF and the three timing views came out byte for byte
+as before (the SPEF and GDS files differ in their dates). The slow abstract session now
+also writes the mean clock arrival at the lane's registers, 1.926 ns. ``signoff run
+signoff/cte_lane.toml -j 4`` then gave ``SIGNOFF PASS cte_lane: 30 passed``, the die-area
+goal among them, with the figures of ``runs/signoff.csv`` unchanged (``record`` passed).

@@ -213,3 +213,26 @@ table give the tool's own lines, the diagnosis and what followed.
      - 0
      - 1
      - 656,218
+   * - lane
+     - rebuilt from synthesis with the outline fixed in its configuration, whole sign-off
+       (``lane_route.rst``)
+     - e270551
+     - sign-off, PASS
+     - +0.233
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 396,967
+   * - top
+     - rebuilt from synthesis; ECO on extracted parasitics; whole sign-off
+       (``cte_top_route.rst``, Closing the first budget set)
+     - afe51e7
+     - sign-off, FAIL (routing and DRC: patches dropped by the ECO's extraction; antenna
+       5 nets; port skew 0.790 ns)
+     - +0.151
+     - 0
+     - +0.037
+     - 0
+     - 27,153
+     - 659,607

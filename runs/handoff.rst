@@ -1,0 +1,152 @@
+Hand-off views
+==============
+
+The hand-off folder ``build/handoff`` holds the views of both levels, each made from its
+level's final database (the ECO's ``6_final.odb``), the four flat timing reports and a
+manifest. ``make handoff`` first copies each database together with the files made from it
+(for the lane its layout, netlist and the abstract the top reads) into a work folder, so
+that every view of a level comes from one database even while a flow rewrites
+``build/cte_top``. A missing, empty or freshly written source is waited for, up to
+``HANDOFF_WAIT`` seconds (3600 by default), before the target fails. Each extraction then
+runs in its own OpenROAD session for one corner, with two threads and at most two sessions
+at once.
+
+The run
+-------
+
+We ran the target once on the databases of the work tree at commit ``8370673``, which had
+uncommitted changes of other work (``flow/cte_lane/config.mk``,
+``flow/cte_lane/floorplan.tcl``, ``scripts/idle_power.sh``) and the hand-off files
+themselves, so the manifest records the commit as ``8370673-dirty``.
+
+.. code-block:: sh
+
+   make handoff HANDOFF_REBUILD=0 HANDOFF_WORK=/var/cache/fennimore-cte/h2/work
+
+It ran from 21:17:24 to 21:18:37 UTC on 2026-12-24 (1 min 12 s) and ended with
+``HANDOFF-CHECK PASS: 47 files, 294899432 bytes``. The summary was regenerated once more
+after a change to its header line, so the manifest now lists 294,899,417 bytes. A second
+call found both snapshots unchanged, rebuilt nothing and passed the check again.
+
+``HANDOFF_REBUILD=0`` takes the databases as they stand. With the default, make would
+first rebuild both levels from synthesis, because the RTL files are newer than the
+synthesized databases (``make -n handoff-views`` lists every stage of both flows). That
+path was not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - md5
+   * - ``build/cte_lane/eco/6_final.odb``
+     - ``cfcdb823334ef01afa7637d80f021f0e``
+   * - ``build/cte_top/eco/6_final.odb``
+     - ``67a9701a8a2355e96cef0d220a33de0a``
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``cte_lane``
+     - ``cte_top``
+     - made by
+   * - GDS
+     - 27,490,528 bytes
+     - 74,775,594 bytes
+     - copy of the ECO's ``6_final.gds`` (the top's has the lane merged)
+   * - LEF
+     - 90,026 bytes
+     - 310,332 bytes
+     - lane: ``make lane-abstract``; top: ``write_abstract_lef``
+   * - Liberty, slow, typ and fast
+     - 3 files, 1,240,311 bytes
+     - 3 files, 4,166,009 bytes
+     - lane: ``make lane-abstract``; top: ``write_timing_model`` with the functional SDC
+   * - netlist
+     - 3,074,419 bytes
+     - 3,817,833 bytes
+     - copy of the ECO's ``6_final.v``
+   * - SPEF, slow, typ and fast
+     - 3 files, 67,844,088 bytes
+     - 3 files, 108,350,234 bytes
+     - ``extract_parasitics`` as for the lane's views
+   * - SDC, func and shift
+     - 2 files, 480,188 bytes
+     - 2 files, 1,718,176 bytes
+     - ``write_sdc`` after the mode's constraint file
+   * - flat timing
+     - 
+     - 
+     - 24 reports of ``make flat-timing`` (1,534,411 bytes) and their summary
+
+The lane's abstract folder already held the typical view, so no view was made for it here.
+The lane's extracted SPEFs are the same as those in ``build/cte_lane/abstract`` apart from
+the ``*DATE`` line, which shows that the abstract was written from this database. The top's
+typical SPEF is likewise the same as the flow's own ``6_final.spef``.
+
+The first lines of ``MANIFEST.csv`` are:
+
+.. code-block:: text
+
+   file,bytes,md5,level,view,corner_or_mode,made_by,stage,database,database_md5,commit
+   cte_lane/cte_lane.gds,27490528,e69fcce911691ececebf9b35bd2122ba,cte_lane,GDS,,copy of build/cte_lane/eco/6_final.gds,6_final (eco),build/cte_lane/eco/6_final.odb,cfcdb823334ef01afa7637d80f021f0e,8370673-dirty
+   cte_lane/cte_lane.lef,90026,ecea023e5458c57f5bffcde2c074ea56,cte_lane,LEF,,copy of build/cte_lane/abstract/cte_lane.lef (make lane-abstract),6_final (eco),build/cte_lane/eco/6_final.odb,cfcdb823334ef01afa7637d80f021f0e,8370673-dirty
+
+The flat timing reports were not run again. They are the reports of 18:55 to 19:00 UTC,
+described in the flat timing record (Flat timing across both levels, section Final views,
+on the final views of ``4322c94``), and their summary is the Flat timing summary. The
+manifest notes that the sign-off layouts they were timed on are byte for byte the hand-off
+databases and older than the reports.
+
+The top's timing view
+---------------------
+
+The top's Liberty is written like the lane's. The SDC's driving cells are left out because
+the model would count the clock port's driver into every arc, and the source latency is set
+to zero. Across its 691 outputs, the fast view's clock-to-output is at most 0.45 of the slow
+one (``scan_out[16]``, 2.403 against 5.355 ns) and the typical one at most 0.65. That
+comparison was made by hand for this record and is no part of the target. The SDC files
+keep the constraint files' reference pins (``-reference_pin``), picked on the final
+database with its slow-corner SPEF. They are therefore tied to this layout.
+
+Read back
+---------
+
+The functional SDC of each level was read back once, by hand and outside the target, into a
+fresh session with the final database and the hand-off's slow SPEF. The top's worst setup
+path is the spare clock gate ``u_column.u_gate_spare.u_cell_south_west`` at -0.46 ns, as in
+the top's sign-off on this database (-0.460 ns), and the lane's is ``u_read.credit_count[2]``
+at +0.23 ns.
+
+Manifest check
+--------------
+
+``make handoff`` ends with ``scripts/handoff.py check``. The check fails when a listed file
+is missing or empty, when its size or md5 differs from the manifest, or when a view of the
+hand-off is not listed. ``make handoff-bad-input`` runs it on ``tests/cases/handoff_bad``,
+a manifest whose GDS is gone, whose slow Liberty is empty and which leaves out the netlist.
+The target passes only when the check fails on exactly those three problems:
+
+.. code-block:: text
+
+   handoff-check: cte_lane/cte_lane.gds: missing
+   handoff-check: cte_lane/cte_lane_slow.lib: empty
+   handoff-check: cte_lane/cte_lane.v: not listed
+   HANDOFF-CHECK FAIL: 3 problems in tests/cases/handoff_bad/MANIFEST.csv
+
+The check also failed on a copy of this hand-off in which the top's GDS was deleted, the
+lane's typical SPEF emptied and a line added to the top's functional SDC. It reported each
+of the three problems, including ``859076 bytes, listed 859067`` for the SDC.
+
+Not done
+--------
+
+- The default path, which rebuilds both levels before the hand-off, was not run.
+- The shift SDC files, the typical and fast views and the top's Liberty were not timed
+  again, and the top's Liberty was not compared with flat timing.
+- The flat timing reports are older than this commit. Flat timing itself still fails in
+  three contexts (Flat timing summary, section Contexts).
+- The design is not signed off, so these are views of the best routed databases.

@@ -21,30 +21,32 @@ these in a 2 x 2 array with 50 um channels and strips of top logic north and sou
 Every figure names the commit whose files made it and the run or record it comes
 from; figures from placement or an interim abstract are estimates. The design is
 **not signed off**. The lane's whole sign-off run on its ECO database gives SIGNOFF
-PASS. The top was rebuilt from synthesis on the lane's views with a 0.3 ns input-edge
-limit; its whole sign-off run fails drc (one Metal2 spacing error) and clocks (port skew
-0.827 ns at ten registers), and slack is open (setup -0.460 ns at two endpoints), each
-under a row of `signoff/pending` (figures in `runs/signoff.csv`). Flat timing across both
-levels misses setup in one of its four contexts by 0.476 ns and hold in two by 0.013 ns.
+PASS. The top, rebuilt at afe51e7 with an ECO timed on extracted parasitics, meets setup
+and hold at every corner, and flat timing across both levels passes in all four contexts.
+Its whole sign-off run still fails: routing and DRC on min-area errors that the ECO made
+itself (its extraction dropped the router's patches; fixed in the flow since, not yet
+rerun), antennas at five lane inputs, and port skew (0.790 ns). Each miss stands under a
+row of `signoff/pending` (figures in `runs/signoff.csv`). The budgets have not been set
+again.
 
 | target | limit | measured | commit, run | status |
 |---|---|---|---|---|
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | 70b31c5, `signoff run signoff/cte_lane.toml -j 6` (`runs/lane_route.rst`) | met at the lane |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (die-area goal included) | e270551, lane rebuilt from synthesis, `signoff run signoff/cte_lane.toml -j 4` (`runs/lane_route.rst`) | met at the lane |
 | core clock, lane, slow corner with OCV | 10 ns, slack >= 0 | setup +0.233 ns, hold +0.063 ns (fast) | 28d05dc, lane sign-off after ECO (`runs/lane_route.rst`) | met at the lane |
-| core clock, top | 10 ns, slack >= 0 | setup -0.460 ns at two endpoints (func, slow): u_lane2 out_valid to the enable of the south-west spare clock gate, and rfft_valid to u_lane3 in_valid (-0.334 ns); every other mode and corner met; hold +0.026 ns (fast). Second ECO before the rebuild: -0.114 / +0.030 | 4322c94, top sign-off after the rebuild on views with an input-edge limit (`runs/cte_top_route.rst`) | open: setup |
-| flat timing, four contexts | slack >= 0 | func/slow setup -0.476 ns (16 endpoints: the top's own miss above, and rfft_valid into u_lane3 -0.173 ns); func/fast and shift/fast hold -0.013 ns (3 endpoints, bin_data inputs to u_bins); shift/slow met. u_lane2 out_ready, -0.551 ns before the edge limit, now +0.462 ns | 4322c94 top rebuild, 70b31c5 lane, final views (`runs/flat_timing.rst`, `runs/budget_table.rst`; first views `runs/budget_table_first.rst`) | open: setup and hold; budgets to be set again |
+| core clock, top | 10 ns, slack >= 0 | setup +0.151 ns (func, slow), hold +0.037 ns (fast); every mode and corner met. Before: -0.460 ns at 4322c94 | afe51e7, top sign-off after the rebuild (`runs/cte_top_route.rst`, Closing the first budget set) | met |
+| flat timing, four contexts | slack >= 0 | func/slow setup +0.035 ns (rfft_valid into u_lane3), hold +0.037 ns (fast); shift/slow and shift/fast met; the top's budget reference now taken over the top's own registers | afe51e7 top, e270551 lane, final views from sign-off (`runs/flat_timing.rst`, `runs/budget_table.rst`) | met on the first budget set; budgets not set again |
 | sustained rate | 512 cycles a cube | 512 | 0820c82, bench `+test=workload` through `signoff --only bench` | met |
 | column-read latency | at most 7 cycles | 4 | 0820c82, same run | met |
-| clock insertion, pin to any flop or SRAM, derated | 5.1 ns | 4.885 ns latest (the top's u_bins.lane_bin_data[130], behind a leaf buffer), lanes' flops and SRAMs at most 3.797 ns, slow corner, both levels flat | 4322c94 top rebuild, 70b31c5 lane, `make clock-insertion` (`runs/flat_timing.rst`) | met |
-| idle standard-cell power | at most 15% of sustained | 3.6% (8.463 of 238.093 mW, typical corner, final netlists with their SPEF) | 37b2287 top second ECO database, `make idle-power` (`runs/checks.rst`) | met |
-| lane outline | at most 2:1, 53% starting utilization | 1701.12 x 1065.96 um die (1,813,326 um2), 1.60:1, 52.5% | 900ecf4 RTL, be3211b flow, `scripts/check_floorplan.tcl` on the lane's floorplan | met, frozen |
+| clock insertion, pin to any flop or SRAM, derated | 5.1 ns | 4.741 ns latest (the top's u_bins.lane_bin_data[130]), slow corner, both levels flat | afe51e7 top, e270551 lane, `make clock-insertion` (`runs/flat_timing.rst`) | met |
+| idle standard-cell power | at most 15% of sustained | 3.5% (8.388 of 240.676 mW, typical corner); 3.4% at slow by `make power-report` on the 4322c94 databases (`runs/power.rst`) | afe51e7 top, e270551 lane, `make idle-power` (`runs/checks.rst`) | met |
+| lane outline | at most 2:1, 53% starting utilization | 1701.12 x 1065.96 um die (1,813,326 um2), 1.60:1, 52.5%, now fixed in `flow/cte_lane/config.mk` | 900ecf4 RTL, e270551 flow, `scripts/check_floorplan.tcl`; die-area goal of the limits passed at e270551 | met, frozen |
 | top outline | 1.3:1, channels at most 50 um | 3642.72 x 2801.92 um die (10,206,610 um2), 1.300:1, channels 49.92 and 50.00 um, strips 360 um north and 260 um south | 4c99e18, `scripts/check_floorplan.tcl` on the placed top (`runs/cte_top_place.rst`) | met, frozen |
 | strip routing | no overflow | 0 on every layer at global route, north strip 360 um; detailed route 0 violations | ce5b3ec to f55e862, top global and detailed route (`runs/cte_top_route.rst`) | met |
-| static IR drop | 1.5% a level | lane 0.062% (VDD), 0.045% (VSS); top 0.312% (VSS), 0.168% (VDD) | 28d05dc lane sign-off; 4322c94 top sign-off | met |
+| static IR drop | 1.5% a level | lane 0.062% (VDD), 0.045% (VSS); top 0.239% (2.87 mV), worst rail | e270551 lane sign-off; afe51e7 top sign-off | met |
 | lane DRC, LVS, antennas | clean | 0, clean, 0 | 28d05dc, lane sign-off | met |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks passed; drc failed (one Metal2 spacing error), clocks failed (port skew), slack open (setup -0.460 ns at two endpoints) | 4322c94, `signoff run signoff/cte_top.toml -j 4 --record` on the rebuilt top's ECO database (`runs/cte_top_route.rst`) | open: drc, clocks, setup |
-| top DRC, LVS, antennas | clean | 1 (M2.b at 2154.24, 2601.31), clean, 0 | 4322c94, top sign-off | open: DRC |
-| top clocks | port registers within 0.5 ns of the mean, clock-pin slew at most 150 ps | 0.827 ns slow, 0.562 ns typical (10 and 6 of 1,305 registers over, u_bins.lane_bin_data behind leaf buffers), 0.407 ns fast; 81 ps | 4322c94, top sign-off | open: port skew |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks passed; routing, drc and antenna failed, clocks open (port skew); slack failed only on its stale pending row | afe51e7, `signoff run signoff/cte_top.toml -j 6 --record` (`runs/cte_top_route.rst`) | open: routing, DRC, antenna, port skew |
+| top DRC, LVS, antennas | clean | DRC: min-area M2.d 19,378, M3.d 4,942, M4.d 2,829, M3.a 4, all from the router's patches dropped by the ECO's extraction (no M2.b left); LVS clean; antenna 5 nets at lane inputs | afe51e7, top sign-off | open |
+| top clocks | port registers within 0.5 ns of the mean, clock-pin slew at most 150 ps | 0.790 ns slow, 0.556 ns typical (21 and 10 of 1,305 registers over, u_bins.lane_bin_data on 1 mm leaf wires); a further step in the tree script, committed after, is not yet signed off | afe51e7, top sign-off | open: port skew |
 | lane cells | about 15,000 | 19,443 logic cells at 8 CORDIC iterations (no value in 8 to 14 comes nearer) | 311d7cb, `runs/cells_cte_lane.rst` | over the estimate |
 | top's own cells | about 15,000 | 15,692 logic cells at first synthesis (area script); 10,400 on the frozen netlist (speed script) | 311d7cb and 900ecf4, `runs/cells_cte_top.rst` | met |
 | coverage | 90% lines and branches | lane 100% / 100%, top 100% / 99.4% | acd0262, `signoff --only coverage` | met |
@@ -83,6 +85,9 @@ Verilog, KLayout, Python 3 and GNU make, and the IHP SG13G2 kit in `$PDK_ROOT/ih
 | `make top-cts`, `make top-grt`, `make top-final` | the top through its own clock tree, global route, and detailed route to GDS |
 | `make top-eco` | the top's ECO on its routed database, under `build/cte_top/eco` (the database that sign-off reads) |
 | `make lane-eco`, `make lane-abstract` | the lane to GDS with its ECO, and its LEF and Liberty for the top |
+| `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC by mode of both levels from their ECO databases, the flat timing reports and a checked manifest, under `build/handoff` (`runs/handoff.rst`) |
+| `make power-report` | idle and sustained power by part at the slow corner, written into `doc/integration.rst` (`runs/power.rst`) |
+| `make formal` | equivalence proofs of the surviving mutants (`runs/mutants.rst`) |
 | `make signoff` | both levels to GDS with their ECOs, the whole sign-off of each, and the project's own checks (four-state reset, scan flush, idle power, flat timing, budget table, clock insertion, floorplan) |
 
 `build/` holds every result and is never committed; `make` rebuilds it from the committed files.
@@ -90,7 +95,8 @@ Verilog, KLayout, Python 3 and GNU make, and the IHP SG13G2 kit in `$PDK_ROOT/ih
 the lane signs off, the top fails drc, clocks and record with slack open, and flat timing
 fails; every other own check passes. The top's routed database it built is the same as the
 work tree's, whose sign-off is recorded in `runs/cte_top_route.rst`. The lane's sign-off
-runs beside the top's flow in that target.
+runs beside the top's flow in that target. It has not been run since; the levels of
+afe51e7 and e270551 were built and signed off in the work tree.
 
 ## Layout of the repository
 
