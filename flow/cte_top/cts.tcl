@@ -102,6 +102,7 @@ foreach pin [lane_flop_clock_pins] {
   }
 }
 set slow_count 0
+set leaf_groups {}
 dict for {net_name pins} $slow_groups {
   set net [sta::sta_to_db_net [get_nets $net_name]]
   set feed $net
@@ -126,11 +127,42 @@ dict for {net_name pins} $slow_groups {
     set leaf_net [lane_place_buffer clock_leaf_[incr ::lane_delay_count] $::lane_branch_buffer $feed \
                     {*}[lane_pin_centre $group]]
     lane_move_pins $group $leaf_net
+    dict set leaf_groups clock_leaf_$::lane_delay_count $group
     incr slow_count [llength $group]
     set pins $rest
   }
 }
-utl::info FLW 987 "$slow_count clock pins over [expr {$::lane_clock_slew_limit * 1000}] ps at slow moved to buffers of their own"
+
+# The wire from the tree to such a buffer can be 1 mm long, so a group still
+# later than the target by TOP_TRIM_NS takes its clock one level nearer the
+# root, up to the gate or branch entry.
+detailed_placement
+estimate_parasitics -placement
+set raised 0
+foreach round {1 2 3} {
+  set moved 0
+  dict for {leaf group} $leaf_groups {
+    set latest [lindex [lane_arrival_range $group slow] 1]
+    if {$latest eq "" || $latest - $target <= $::env(TOP_TRIM_NS)} {
+      continue
+    }
+    set input [[[ord::get_db_block] findInst $leaf] findITerm A]
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+    $input disconnect
+    $input connect $parent
+    incr moved
+  }
+  if {$moved == 0} {
+    break
+  }
+  incr raised $moved
+  estimate_parasitics -placement
+}
+utl::info FLW 987 "$slow_count clock pins over [expr {$::lane_clock_slew_limit * 1000}] ps at slow moved to buffers of their own, $raised times a level nearer the root"
 detailed_placement
 estimate_parasitics -placement
 utl::info FLW 988 [format "lane clock pins %.3f to %.3f ns at slow" {*}[lane_arrival_range $lane_pins slow]]

@@ -12,7 +12,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 source $::env(TOP_FLOW_DIR)/clock_tree.tcl
 source $::env(TOP_FLOW_DIR)/detours.tcl
-source $::env(COMMON_FLOW_DIR)/extract.tcl
 set_propagated_clock [all_clocks]
 
 # Grid straps over the lanes, for a database whose floorplan was built
@@ -49,9 +48,21 @@ proc top_masters {} {
 # fast parasitics are that SPEF with its capacitance unit scaled, as sign-off
 # scales them. adjust_rc for a second corner in one session scales the
 # previous corner's values again (slow came out at 1.12 / 0.88 of nominal).
+# extract_parasitics drops the router's patches from every wire it reads
+# (7,148 Metal2 min-area errors at sign-off after the first such ECO), so the
+# round's database is extracted in a session of its own (eco_extract.tcl).
 proc top_extract {round} {
   set typical $::env(RESULTS_DIR)/eco_round${round}_typ.spef
-  extract_spef typ $typical
+  set database $::env(RESULTS_DIR)/eco_round${round}.odb
+  write_db $database
+  set ::env(ECO_ODB) $database
+  set ::env(ECO_SPEF) $typical
+  exec [info nameofexecutable] -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    $::env(TOP_FLOW_DIR)/eco_extract.tcl >@ stdout 2>@ stderr
+  file delete $database
+  if {![file exists $typical]} {
+    utl::error FLW 967 "round $round: no extraction in $typical"
+  }
   foreach {corner scale} {slow 1.12 fast 0.88} {
     set input [open $typical]
     set output [open $::env(RESULTS_DIR)/eco_round${round}_$corner.spef w]
