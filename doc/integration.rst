@@ -521,9 +521,10 @@ Hand-off views
 Open items
 ----------
 
-The block is not signed off, while the lane passes its sign-off. The first four items below
-stand in the project's list of pending sign-off items, each with its figure from the run
-that measured it.
+The block is not signed off, while the lane passes its sign-off. The items below stand in
+the project's list of pending sign-off items, each with its figure from the top's sign-off
+of the rebuild at commit ``afe51e7``, where setup and hold are met at every corner and flat
+timing passes in all four contexts.
 
 .. list-table::
    :header-rows: 1
@@ -531,18 +532,16 @@ that measured it.
 
    * - item
      - figure
-   * - top setup, ``func``, slow
-     - -0.460 ns at two endpoints of 11,011: ``u_lane2/out_valid`` to the enable of the
-       south-west spare clock gate, and ``rfft_valid`` to ``u_lane3/in_valid`` (-0.334 ns)
+   * - top routing and DRC
+     - min-area errors on Metal2 to Metal4 (deck: M2.d 19,378, M3.d 4,942, M4.d 2,829) and
+       four M3.a widths at the east edge, all from router patches that the ECO's extraction
+       dropped; the flow now extracts in a separate session, not yet rerun
+   * - top antennas
+     - 5 nets at lane inputs over the Metal2 ratio (worst 284.36), counted against gate
+       areas scaled to what the lane's own wiring leaves of the limit
    * - top port-register skew
-     - 0.827 ns from the mean at slow and 0.562 ns at typical (limit 0.5 ns), 10 of 1,305
-       port registers over, all in ``u_bins.lane_bin_data`` behind a clock leaf buffer
-   * - top DRC
-     - one Metal2 spacing error (M2.b) at (2154.24, 2601.31) in the north strip
-   * - flat timing
-     - ``func`` slow setup -0.476 ns (16 endpoints), ``func`` and ``shift`` fast hold
-       -0.013 ns (3 endpoints, ``bin_data`` inputs to ``u_bins.lane_bin_data``), while
-       ``shift`` slow passes
+     - 0.790 ns from the mean at slow and 0.556 ns at typical (limit 0.5 ns), 21 of 1,305
+       port registers over, in ``u_bins.lane_bin_data`` on 1 mm leaf wires
    * - lane budgets
      - Still the first set. The rebudget from flat timing and the second closure of both
        levels have not been made, and the budget table gives each port's slack before it.

@@ -115,19 +115,19 @@ Figures
    * - lane sign-off
      - SIGNOFF PASS
      - SIGNOFF PASS
-     - ``70b31c5``, lane sign-off
+     - ``e270551``, lane sign-off
    * - top sign-off
      - SIGNOFF PASS
-     - SIGNOFF FAIL on drc and clocks, slack open
-     - ``4322c94``, top sign-off on its ECO database
+     - SIGNOFF FAIL on routing, drc and antenna, clocks open; setup and hold met
+     - ``afe51e7``, top sign-off on its ECO database
    * - flat timing, four contexts
      - slack of at least 0
-     - ``func`` slow setup -0.476 ns, ``func`` and ``shift`` fast hold -0.013 ns
-     - ``4322c94``, ``make flat-timing``
+     - pass in all four contexts; ``func`` slow setup +0.035 ns, fast hold +0.037 ns
+     - ``afe51e7``, ``make flat-timing``
    * - clock insertion
      - 5.1 ns
-     - 4.885 ns
-     - ``4322c94``, ``make clock-insertion``
+     - 4.741 ns
+     - ``afe51e7``, ``make clock-insertion``
    * - sustained rate
      - 512 cycles a cube
      - 512
@@ -142,8 +142,8 @@ Figures
      - ``9d48578`` with the power-report scripts not yet committed, ``make power-report``
    * - static IR drop
      - 1.5% a level
-     - top 0.312%, lane 0.062%
-     - ``4322c94`` top sign-off, ``28d05dc`` lane sign-off
+     - top 0.239%, lane 0.062%
+     - ``afe51e7`` top sign-off, ``28d05dc`` lane sign-off
    * - outlines
      - top 1.3:1, lane at most 2:1
      - top 3642.72 x 2801.92 um (1.300:1), lane 1701.12 x 1065.96 um (1.60:1)
@@ -152,15 +152,12 @@ Figures
 Open items
 ----------
 
-* Top setup in ``func`` at the slow corner, -0.460 ns at two endpoints (``u_lane2``'s
-  ``out_valid`` to the south-west spare clock gate, and ``rfft_valid`` into ``u_lane3``).
-* Top port-register skew, 0.827 ns from the mean at slow against 0.5 ns, at 10 registers of
-  ``u_bins.lane_bin_data`` behind a clock leaf buffer.
-* One Metal2 spacing error (M2.b) in the top's north strip.
-* Flat timing, with the same setup miss at -0.476 ns and three hold misses of -0.013 ns at
-  the fast corner.
+* Top routing and DRC: min-area errors on Metal2 to Metal4 from router patches that the
+  ECO's extraction dropped (the flow now extracts in a separate session, not yet rerun).
+* Top antennas at five lane inputs.
+* Top port-register skew, 0.790 ns from the mean at slow against 0.5 ns.
 * The lane's budgets are still the first set. The rebudget from flat timing and the second
   closure of both levels have not been made.
 
-The first four stand in the list of pending sign-off items, each with the run that measured
-it.
+The first three stand in the list of pending sign-off items, each with the run that
+measured it.
