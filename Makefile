@@ -45,12 +45,13 @@ bench-iterations:
 
 # The lane through global placement, where its own checks stop a bad start, and on
 # through detailed placement, so that keep-outs are judged on a legal placement; then
-# the top through placement on that lane's abstract
+# the top through placement on that lane's abstract. The top names the same lane stage,
+# or its copy of the abstract would ask for the lane's routed database.
 ci-flow:
 	$(MAKE) --no-print-directory lane-gpl
 	$(MAKE) --no-print-directory lane-place
 	$(MAKE) --no-print-directory lane-abstract LANE_ABSTRACT_STAGE=3_place
-	$(MAKE) --no-print-directory top-place
+	$(MAKE) --no-print-directory top-place LANE_ABSTRACT_STAGE=3_place
 
 early-lane:
 	$(SIGNOFF) run signoff/cte_lane.toml --early build/cte_lane/results/3_place.odb
