@@ -84,6 +84,11 @@ foreach bterm [$block getBTerms] {
   set diff 0.0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
+    # The SRAM's view has no antenna values, and before the clock tree the
+    # clock pin drives its clock inputs directly; they add no gate area here.
+    if {[$master isBlock]} {
+      continue
+    }
     set key [$master getName]/[[$iterm getMTerm] getName]
     if {![dict exists $gate_area $key] && ![dict exists $diff_area $key]} {
       utl::error FLW 951 "no antenna values for $key on lane pin [$bterm getName]"
