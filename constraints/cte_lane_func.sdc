@@ -34,8 +34,12 @@ set_output_delay {*}$outside -max 6.5 [get_ports in_ready]
 set_output_delay {*}$outside -min 0.0 [get_ports in_ready]
 
 # columns to the column stage
-set_output_delay {*}$outside -max 4.0 [get_ports {out_valid out_data[*]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {out_valid out_data[*]}]
+# out_valid has its own budget: it also feeds the top's clock-gate enables,
+# a far longer path than the data's.
+set_output_delay {*}$outside -max 4.0 [get_ports out_valid]
+set_output_delay {*}$outside -max 4.0 [get_ports {out_data[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports out_valid]
+set_output_delay {*}$outside -min 0.0 [get_ports {out_data[*]}]
 set_input_delay {*}$outside -max 4.0 [get_ports out_ready]
 set_input_delay {*}$outside -min 0.0 [get_ports out_ready]
 
@@ -44,8 +48,11 @@ set_input_delay {*}$outside -max 4.0 [get_ports {bin_valid bin_data[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {bin_valid bin_data[*]}]
 
 # magnitudes to the adder
-set_output_delay {*}$outside -max 4.0 [get_ports {mag_valid mag_data[*]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {mag_valid mag_data[*]}]
+# mag_valid has its own budget, apart from the adder's data.
+set_output_delay {*}$outside -max 4.0 [get_ports mag_valid]
+set_output_delay {*}$outside -max 4.0 [get_ports {mag_data[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports mag_valid]
+set_output_delay {*}$outside -min 0.0 [get_ports {mag_data[*]}]
 
 # control and reset from the north strip
 set_input_delay {*}$outside -max 5.0 [get_ports {ctl_start ctl_stop ctl_frames[*] rst_n}]
