@@ -25,39 +25,41 @@ if {![info exists ::lane_abstract] || !$::lane_abstract} {
 set_load 0.010 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the lane's registers.
+# This is the second set, moved once from the flat timing of the first
+# (runs/rebudget.rst gives each move and its reason).
 set outside [at_mean_arrival clk]
 
 # rows from the west pins
-set_input_delay {*}$outside -max 6.5 [get_ports {in_valid in_data[*]}]
+set_input_delay {*}$outside -max 6.7 [get_ports {in_valid in_data[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {in_valid in_data[*]}]
-set_output_delay {*}$outside -max 6.5 [get_ports in_ready]
+set_output_delay {*}$outside -max 8.05 [get_ports in_ready]
 set_output_delay {*}$outside -min 0.0 [get_ports in_ready]
 
 # columns to the column stage
 # out_valid has its own budget: it also feeds the top's clock-gate enables,
 # a far longer path than the data's.
-set_output_delay {*}$outside -max 4.0 [get_ports out_valid]
-set_output_delay {*}$outside -max 4.0 [get_ports {out_data[*]}]
+set_output_delay {*}$outside -max 8.85 [get_ports out_valid]
+set_output_delay {*}$outside -max 5.9 [get_ports {out_data[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports out_valid]
-set_output_delay {*}$outside -min 0.0 [get_ports {out_data[*]}]
-set_input_delay {*}$outside -max 4.0 [get_ports out_ready]
-set_input_delay {*}$outside -min 0.0 [get_ports out_ready]
+set_output_delay {*}$outside -min -0.25 [get_ports {out_data[*]}]
+set_input_delay {*}$outside -max 4.8 [get_ports out_ready]
+set_input_delay {*}$outside -min -0.15 [get_ports out_ready]
 
 # bins from the bin stage
-set_input_delay {*}$outside -max 4.0 [get_ports {bin_valid bin_data[*]}]
+set_input_delay {*}$outside -max 4.85 [get_ports {bin_valid bin_data[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {bin_valid bin_data[*]}]
 
 # magnitudes to the adder
 # mag_valid has its own budget, apart from the adder's data.
-set_output_delay {*}$outside -max 4.0 [get_ports mag_valid]
-set_output_delay {*}$outside -max 4.0 [get_ports {mag_data[*]}]
+set_output_delay {*}$outside -max 6.35 [get_ports mag_valid]
+set_output_delay {*}$outside -max 5.15 [get_ports {mag_data[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports mag_valid]
-set_output_delay {*}$outside -min 0.0 [get_ports {mag_data[*]}]
+set_output_delay {*}$outside -min -0.15 [get_ports {mag_data[*]}]
 
 # control and reset from the north strip
-set_input_delay {*}$outside -max 5.0 [get_ports {ctl_start ctl_stop ctl_frames[*] rst_n}]
+set_input_delay {*}$outside -max 6.65 [get_ports {ctl_start ctl_stop ctl_frames[*] rst_n}]
 set_input_delay {*}$outside -min 0.0 [get_ports {ctl_start ctl_stop ctl_frames[*] rst_n}]
-set_output_delay {*}$outside -max 5.0 [get_ports {ctl_busy ctl_done}]
+set_output_delay {*}$outside -max 7.1 [get_ports {ctl_busy ctl_done}]
 set_output_delay {*}$outside -min 0.0 [get_ports {ctl_busy ctl_done}]
 
 # scan ports

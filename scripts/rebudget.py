@@ -412,7 +412,9 @@ def write_proposal(arguments, rows, edits):
             f"read in the {arguments.main_mode} mode only, because the other modes keep its budgets at "
             "their own periods, and hold in every mode.", 92),
         "",
-        *textwrap.wrap(f"Flat timing: {arguments.label}.", 92),
+        *textwrap.wrap(f"Flat timing: {arguments.label}. Written by ``scripts/rebudget.py propose`` from the "
+                       f"pin files of flat timing ({', '.join(arguments.context)}).", 92,
+                       break_on_hyphens=False, break_long_words=False),
         "",
         ".. list-table::",
         "   :header-rows: 1",
