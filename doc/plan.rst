@@ -440,6 +440,76 @@ extracted parasitics is run across both levels in all four contexts, the budgets
 again once from that result, and both levels close again. The run record keeps each port's
 budget and its worst flat slack per instance, before and after.
 
+The second set was moved once from the flat timing of the first (afe51e7 top, e270551
+lane, all four contexts; ``runs/rebudget.rst``, written by ``scripts/rebudget.py``). Every
+path through a lane pin was split at the pin into the top's side and the lane's side, and
+each port group moved on a 0.05 ns grid so that the worse of the two sides, over the four
+instances, is as large as it can be. ``out_valid`` and ``mag_valid`` got budgets apart from
+their data first (same values), because ``out_valid`` also feeds the top's clock-gate
+enables. Hold budgets (``-min``) move only below 0.0 ns. The scan budgets did not move.
+
+.. list-table:: Second lane budget set (ns, delay outside the lane)
+   :header-rows: 1
+   :widths: 26 8 12 12 42
+
+   * - lane port
+     - dir
+     - setup, first -> second
+     - hold, first -> second
+     - reason (worst side before the move)
+   * - ``in_valid``, ``in_data``
+     - in
+     - 6.5 -> 6.7
+     - 0.0
+     - top 0.199 ns short at ``u_lane3``, lane 0.234 ns to spare
+   * - ``in_ready``
+     - out
+     - 6.5 -> 8.05
+     - 0.0
+     - the top's part of ``u_lane2`` ``in_ready`` to ``u_lane3`` ``in_valid`` was 1.71 ns
+       over the two budgets; the lane had 1.98 ns to spare
+   * - ``out_valid``
+     - out
+     - 4.0 -> 8.85
+     - 0.0
+     - top 4.79 ns short at ``u_lane2`` (the clock-gate enables), lane 4.89 ns to spare
+   * - ``out_data``
+     - out
+     - 4.0 -> 5.9
+     - 0.0 -> -0.25
+     - setup: both sides to spare, shared; hold: top 0.31 ns short, so the lane holds
+       its outputs longer
+   * - ``out_ready``
+     - in
+     - 4.0 -> 4.8
+     - 0.0 -> -0.15
+     - setup: top 0.593 ns short at ``u_lane2``, lane 1.00 ns to spare; hold shared
+   * - ``bin_valid``, ``bin_data``
+     - in
+     - 4.0 -> 4.85
+     - 0.0
+     - top 0.643 ns short at ``u_lane2``, lane 1.08 ns to spare
+   * - ``mag_valid``
+     - out
+     - 4.0 -> 6.35
+     - 0.0
+     - both sides to spare, shared
+   * - ``mag_data``
+     - out
+     - 4.0 -> 5.15
+     - 0.0 -> -0.15
+     - setup shared; hold: top 0.200 ns short at ``u_lane1``
+   * - ``ctl_*`` inputs, ``rst_n``
+     - in
+     - 5.0 -> 6.65
+     - 0.0
+     - top 1.63 ns short at ``u_lane2`` (through the channel), lane 1.70 ns to spare
+   * - ``ctl_busy``, ``ctl_done``
+     - out
+     - 5.0 -> 7.1
+     - 0.0
+     - top 0.492 ns short at ``u_lane2``, lane 3.70 ns to spare
+
 Clocks
 ------
 

@@ -105,6 +105,34 @@ foreach port_name {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_out[0] scan_
   }
 }
 
+# A buffer beside each input pin whose net runs far into the lane
+# At the top, a lane input's net adds the top's wire to the lane's own, and
+# the lane's own part at a far gate was up to a ratio of 301 (in_data[32],
+# 98 um from its pin; in_data[65], 112 um, 220), which left the top no
+# antenna margin at five pins. A buffer beside the pin leaves the top only a
+# stub of the lane's. Nets that span 50 um or less keep their wiring (162
+# inputs of the first set's lane spanned more than 40 um, 87 more than 60),
+# and inputs with less than 1.2 ns of setup slack (in_valid) keep their
+# nets, since the buffer adds its delay.
+set pin_span_um 50.0
+set pin_slack_ns 1.2
+set buffered 0
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL"
+      || [regexp {^(clk|rst_n|scan_en|scan_in\[\d+\])$} $name]} {
+    continue
+  }
+  set net [$port getNet]
+  if {[llength [$net getITerms]] == 0 || [lane_net_span $net] <= $pin_span_um
+      || [get_property [get_ports $name] slack_max] < $pin_slack_ns} {
+    continue
+  }
+  lane_port_buffer $name
+  incr buffered
+}
+utl::info FLW 989 "$buffered inputs buffered beside their pins"
+
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED

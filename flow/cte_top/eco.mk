@@ -9,3 +9,5 @@ export TOP_DETOUR_SPACING = 1400
 export TOP_DETOUR_RATIO = 1.3
 export TOP_ECO_WIRE_UM = 1500
 export TOP_ECO_ROUNDS = 3
+# buffer that an antenna-failing lane input gets beside its pin
+export TOP_ECO_PIN_BUFFER = sg13g2_buf_4

@@ -292,6 +292,10 @@ for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
 # to one net and left it at 398), so a buffer that still fails has its gate
 # area raised instead: it becomes a sg13g2_buf_16, whose input has 4.6 times a
 # sg13g2_buf_4's gate area, and only its own nets are routed again.
+# A lane input that still fails (five at sign-off of afe51e7, ratios 271 to
+# 284 on Metal2, against the gate area that grt_pre.tcl leaves it) gets a
+# buffer beside its pin, just outside the lane's keep-out: the top's long
+# wire then ends at that buffer's gate, and the lane's pin sees only the stub.
 proc top_antenna_pins {} {
   set report $::env(REPORTS_DIR)/6_eco_antenna.rpt
   check_antennas -report_file $report
@@ -309,12 +313,38 @@ proc top_antenna_pins {} {
   return $pins
 }
 
+proc top_lane_input_buffer {name term} {
+  set block [ord::get_db_block]
+  set lane [$block findInst $name]
+  set iterm [$lane findITerm $term]
+  set net [$iterm getNet]
+  set master [[ord::get_db] findMaster $::env(TOP_ECO_PIN_BUFFER)]
+  set box [$lane getBBox]
+  set halo [ord::microns_to_dbu $::env(TOP_LANE_HALO)]
+  lassign [$iterm getAvgXY] found x y
+  set near_top [expr {[$box yMax] - $y < $y - [$box yMin]}]
+  set y [expr {$near_top ? [$box yMax] + $halo : [$box yMin] - $halo - [$master getHeight]}]
+  insert_buffer -buffer_cell $::env(TOP_ECO_PIN_BUFFER) -net [$net getName] -load_pins [list $name/$term] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name antenna_buffer -net_name antenna_buffer_net
+  # insert_buffer appends a number to the names: the new driver of the pin's net
+  set buffer [[[$iterm getNet] getFirstOutput] getInst]
+  lappend ::top_pin_buffers [$buffer getName]
+  utl::info FLW 997 "antenna: $name/$term buffered by [$buffer getName] beside its pin"
+}
+
 for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
   set block [ord::get_db_block]
   set resized {}
-  foreach pin [top_antenna_pins] {
+  set pins_before [top_net_pins]
+  set ::top_pin_buffers {}
+  set failing [top_antenna_pins]
+  global_route -start_incremental
+  foreach pin $failing {
     lassign $pin name term master
-    if {[regexp {^sg13g2_buf_(1|2|4|8)$} $master]} {
+    if {$master eq $::top_lane_cell} {
+      top_lane_input_buffer $name $term
+    } elseif {[regexp {^sg13g2_buf_(1|2|4|8)$} $master]} {
       set inst [$block findInst $name]
       $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
       lappend resized $inst
@@ -323,12 +353,16 @@ for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
       utl::warn FLW 999 "antenna: $name/$term ($master) is no buffer and is left to the checker"
     }
   }
-  if {$resized eq {}} {
+  if {$resized eq {} && $::top_pin_buffers eq {}} {
+    global_route -end_incremental
     break
   }
-  global_route -start_incremental
   set masters_after {}
   foreach inst [$block getInsts] {
+    # a new pin buffer is left out, so that it moves too
+    if {[$inst getName] in $::top_pin_buffers} {
+      continue
+    }
     dict set masters_after [$inst getName] [expr {$inst in $resized ? "" : [[$inst getMaster] getName]}]
   }
   top_legalize $masters_after
@@ -338,6 +372,15 @@ for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
       if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
+    }
+  }
+  # nets that a pin buffer split
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {(![dict exists $pins_before $name]
+         || [dict get $pins_before $name] ne [lsort [lmap iterm [$net getITerms] {set iterm}]])
+        && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
   global_route -end_incremental
