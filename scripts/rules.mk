@@ -43,8 +43,23 @@ endef
 CASE_NETLISTS := $(CHECKS_BUILD)/cases
 LANE_CASES := scan_flush_swapped_inputs scan_flush_enable_low four_state_lane_done_unreset
 
+# The budget table cases stop before the pin files are read, so these need not exist.
+budget_table_case = $(PYTHON) scripts/budget_table.py --before-label 'first set' \
+  --setup $(TIMING_BUILD)/flat/func-slow/lane_pins.csv --hold $(TIMING_BUILD)/flat/func-fast/lane_pins.csv \
+  --lane-sdc constraints/cte_lane_func.sdc --label 'final views' --rst $(CHECKS_BUILD)/$(1).rst --csv $(CHECKS_BUILD)/$(1).csv
+
 # The idle power case takes the workload's activity from the last idle-power run.
 check-bad-inputs:
+	mkdir -p $(CHECKS_BUILD)
+	git show $(BUDGET_FIRST_SET):constraints/cte_lane_func.sdc > $(CHECKS_BUILD)/cte_lane_func_first_set.sdc
+	sed -f tests/cases/budget_table_no_out_ready_min.sed constraints/cte_lane_func.sdc \
+	  > $(CHECKS_BUILD)/cte_lane_func_no_out_ready_min.sdc
+	$(call expect_failure,$(call budget_table_case,budget_table_no_mag_valid) \
+	  --before-csv tests/cases/budget_table_no_mag_valid.csv --before-sdc $(CHECKS_BUILD)/cte_lane_func_first_set.sdc,\
+	  $(CHECKS_BUILD)/budget_table_no_mag_valid.log,^budget_table: FAIL tests/cases/budget_table_no_mag_valid.csv has no row for mag_valid$$)
+	$(call expect_failure,$(call budget_table_case,budget_table_no_out_ready_min) \
+	  --before-csv runs/budget_table_first_set.csv --before-sdc $(CHECKS_BUILD)/cte_lane_func_no_out_ready_min.sdc,\
+	  $(CHECKS_BUILD)/budget_table_no_out_ready_min.log,^budget_table: FAIL .*no_out_ready_min.sdc gives no budget for out_ready -min$$)
 	$(call expect_failure,scripts/four_state.sh --patch tests/cases/four_state_lost_reset.patch,\
 	  $(CHECKS_BUILD)/four_state_lost_reset.log,^FOUR-STATE FAIL: 1 of 26 control outputs unknown)
 	mkdir -p $(CASE_NETLISTS)

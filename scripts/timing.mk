@@ -106,12 +106,21 @@ flat-timing-%: $(TIMING_VIEWS)
 	  $(TIMING_STA) scripts/flat_timing.tcl 2>&1 | tee $(TIMING_BUILD)/flat/$*/flat_timing.log; \
 	  exit $${PIPESTATUS[0]}
 
-# Lane budgets against flat slack. A negative slack fails flat timing but still
-# gives its column; a session that cannot run leaves no pin file.
+# Lane budgets against flat slack, the first set beside the set moved from its flat timing.
+# A negative slack fails flat timing but still gives its column; a session that cannot
+# run leaves no pin file. The first set's figures are kept in runs/budget_table_first_set.csv
+# and its SDC is read from git, so the table needs no build of that set.
+BUDGET_FIRST_SET := 1f640e8
+BUDGET_FIRST_SET_SDC := $(TIMING_BUILD)/cte_lane_func_$(BUDGET_FIRST_SET).sdc
+BUDGET_FIRST_SET_LABEL := make budget-table at afe51e7, top afe51e7 and lane e270551 on their sign-off views and parasitics
 budget-table: $(TIMING_VIEWS)
+	mkdir -p $(TIMING_BUILD)
+	git show $(BUDGET_FIRST_SET):constraints/cte_lane_func.sdc > $(BUDGET_FIRST_SET_SDC)
 	-$(MAKE) --no-print-directory -f $(TIMING_MK) flat-timing-func-slow
 	-$(MAKE) --no-print-directory -f $(TIMING_MK) flat-timing-func-fast
 	$(PYTHON) scripts/budget_table.py \
+	  --before-csv runs/budget_table_first_set.csv --before-sdc $(BUDGET_FIRST_SET_SDC) \
+	  --before-label '$(BUDGET_FIRST_SET_LABEL)' \
 	  --setup $(TIMING_BUILD)/flat/func-slow/lane_pins.csv --hold $(TIMING_BUILD)/flat/func-fast/lane_pins.csv \
 	  --lane-sdc constraints/cte_lane_func.sdc --label '$(TIMING_LABEL), with $(TIMING_CLOCKS) clocks' \
 	  $(if $(filter placed,$(TIMING_SOURCE)),--input $(TIMING_LANE_ODB) --input $(TIMING_TOP_ODB)) \
