@@ -7,23 +7,19 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
+source $::env(COMMON_FLOW_DIR)/eco_rounds.tcl
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
-set pins_before {}
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {set iterm}]]
-}
+# Detailed routing and antenna rounds of eco_reroute (eco_rounds.tcl)
+set ::eco_route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -or_seed $::env(OR_SEED) \
+                        -droute_end_iter 64 -verbose 1]
+set ::eco_antenna_rounds 3
 
-# Only new and resized cells may move
+# Only new and resized cells may move (eco_legalize)
+set pins_before [eco_net_pins]
 remove_fillers
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
+set masters_before [eco_masters]
 global_route -start_incremental
 
 # Drive on long wires
@@ -53,7 +49,6 @@ proc lane_net_span {net} {
 }
 set stronger [[ord::get_db] findMaster sg13g2_buf_4]
 set resized 0
-set ::lane_resized {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2}} {
     continue
@@ -61,8 +56,6 @@ foreach inst [$block getInsts] {
   set net [[$inst findITerm X] getNet]
   if {$net ne "NULL" && [lane_net_span $net] > 650.0} {
     $inst swapMaster $stronger
-    $inst setPlacementStatus PLACED
-    lappend ::lane_resized $inst
     incr resized
   }
 }
@@ -87,10 +80,16 @@ proc lane_port_buffer {port_name} {
     [$inst findITerm A] connect $net
     [$inst findITerm X] connect $new_net
   } else {
-    $port disconnect
-    $port connect $new_net
-    [$inst findITerm A] connect $net
-    [$inst findITerm X] connect $new_net
+    # The port keeps its net, whose name it shares: moved to the new net,
+    # it left an internal net of the port's name, which the netlist joined
+    # to the port (a loop through the buffer at scan_out[1] and [3] when
+    # those nets gained a second load).
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    [$inst findITerm A] connect $new_net
+    [$inst findITerm X] connect $net
   }
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus PLACED
@@ -133,44 +132,63 @@ foreach port [$block getBTerms] {
 }
 utl::info FLW 989 "$buffered inputs buffered beside their pins"
 
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+eco_reroute $pins_before [eco_legalize $masters_before]
 
-# Nets whose pins changed or moved lose their wires and are routed again
-set moved {}
-foreach inst $::lane_resized {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-      dict set moved [[$iterm getNet] getName] 1
+# Drive on long wires, on extracted parasitics
+# The lane rebuilt on the second budget set failed sign-off's electrical
+# check at three nets that the repair above, on placement estimates, passed:
+# two sg13g2_buf_1 on nets of 648 and 571 um (344 and 333 fF against 300)
+# and an o21ai_1 on 344 um (a 2.61 ns edge against 2.51). The routed wires
+# are extracted, in a session of their own, and repaired once more.
+set pins_before [eco_net_pins]
+set masters_before [eco_masters]
+eco_extract 1
+global_route -start_incremental
+eco_read_extraction 1
+repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
+
+# Nets still over a slew or capacitance limit after that repair: in a trial
+# of this step an o21ai_1 (no stronger twin) on 344 um and a flop driving
+# an SRAM's A_DIN over a long wire were left. A sg13g2_buf_4 beside the
+# driver takes all the net's loads.
+proc lane_limit_nets {} {
+  set report $::env(REPORTS_DIR)/6_eco_limits.rpt
+  sta::redirect_file_begin $report
+  report_check_types -max_slew -max_capacitance -violators
+  sta::redirect_file_end
+  set nets {}
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} {
+      set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+      if {$net ni $nets} {
+        lappend nets $net
+      }
     }
   }
+  close $handle
+  return $nets
 }
-set rerouted 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  set pins [lsort [lmap iterm [$net getITerms] {set iterm}]]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins || [dict exists $moved $name]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
+set limited 0
+foreach name [lane_limit_nets] {
+  set net [get_nets $name]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  if {[llength $driver] != 1 || $loads eq {}} {
+    utl::warn FLW 987 "$name over a limit, with no single driving pin: left to sign-off"
+    continue
   }
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $name -load_pins [lmap load $loads {get_full_name $load}] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name limit_buffer -net_name limit_buffer_net
+  utl::info FLW 988 "$name: a buffer beside [get_full_name $driver] drives its [llength $loads] loads"
+  incr limited
 }
-utl::info FLW 991 "$rerouted nets to route again"
-global_route -end_incremental
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -or_seed $::env(OR_SEED) \
-                  -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
-
-# Rerouted nets can break antenna rules again
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route {*}$route_args
-}
+utl::info FLW 986 "$limited nets over a limit buffered at their drivers"
+eco_reroute $pins_before [eco_legalize $masters_before]
+eco_extract final
+eco_read_extraction final
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -112,7 +112,7 @@ $(LANE_BUILD)/cte_lane_routed.png: $(LANE_RESULTS)/6_final.gds flow/common/save_
 
 # ECO on the routed database for what sign-off found, written under eco/ as
 # a fill-stage database, then the final report and GDS from it
-$(LANE_ECO)/6_final.gds: $(LANE_RESULTS)/6_final.gds $(LANE_FLOW)/eco.tcl
+$(LANE_ECO)/6_final.gds: $(LANE_RESULTS)/6_final.gds $(LANE_FLOW)/eco.tcl flow/common/eco_rounds.tcl flow/common/eco_extract.tcl flow/common/extract.tcl
 	rm -rf $(LANE_ECO)
 	mkdir -p $(LANE_ECO)
 	cp $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.sdc $(LANE_RESULTS)/5_route.sdc $(LANE_ECO)/

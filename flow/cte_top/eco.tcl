@@ -12,6 +12,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 source $::env(TOP_FLOW_DIR)/clock_tree.tcl
 source $::env(TOP_FLOW_DIR)/detours.tcl
+source $::env(COMMON_FLOW_DIR)/eco_rounds.tcl
 set_propagated_clock [all_clocks]
 
 # Grid straps over the lanes, for a database whose floorplan was built
@@ -21,144 +22,14 @@ top_trim_grid
 
 set block [ord::get_db_block]
 
-# Procedures for each round
-# Pins of every net, so that a round finds the nets whose pins it changed
-proc top_net_pins {} {
-  set pins {}
-  foreach net [[ord::get_db_block] getNets] {
-    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {set iterm}]]
-  }
-  return $pins
-}
-
-proc top_masters {} {
-  set masters {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  return $masters
-}
-
-# Parasitics for the repairs: the routed wires as extracted, which sign-off's
-# match, and placement estimates for the nets that a repair makes or changes.
-# Placement estimates alone took every wire for its Manhattan length: the
-# second ECO met on them and missed by 0.46 ns at sign-off, on two wires of
-# 0.5 pF that detour round a lane.
-# Each round's wires are extracted at the typical corner, and the slow and
-# fast parasitics are that SPEF with its capacitance unit scaled, as sign-off
-# scales them. adjust_rc for a second corner in one session scales the
-# previous corner's values again (slow came out at 1.12 / 0.88 of nominal).
-# extract_parasitics drops the router's patches from every wire it reads
-# (7,148 Metal2 min-area errors at sign-off after the first such ECO), so the
-# round's database is extracted in a session of its own (eco_extract.tcl).
-proc top_extract {round} {
-  set typical $::env(RESULTS_DIR)/eco_round${round}_typ.spef
-  set database $::env(RESULTS_DIR)/eco_round${round}.odb
-  write_db $database
-  set ::env(ECO_ODB) $database
-  set ::env(ECO_SPEF) $typical
-  exec [info nameofexecutable] -exit -no_init -no_splash -threads $::env(NUM_CORES) \
-    $::env(TOP_FLOW_DIR)/eco_extract.tcl >@ stdout 2>@ stderr
-  file delete $database
-  if {![file exists $typical]} {
-    utl::error FLW 967 "round $round: no extraction in $typical"
-  }
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set input [open $typical]
-    set output [open $::env(RESULTS_DIR)/eco_round${round}_$corner.spef w]
-    set scaled 0
-    while {[gets $input line] >= 0} {
-      if {!$scaled && [regexp {^\*C_UNIT 1 PF$} $line]} {
-        set line "*C_UNIT $scale PF"
-        set scaled 1
-      }
-      puts $output $line
-    }
-    close $input
-    close $output
-    if {!$scaled} {
-      utl::error FLW 969 "no *C_UNIT 1 PF line in $typical"
-    }
-  }
-}
-
-# Read after the incremental global route has started: read before it, the
-# repairs stop with EST-0104 (inconsistent parasitics state).
-proc top_read_extraction {round} {
-  estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/eco_round${round}_$corner.spef
-  }
-  set setup [sta::worst_slack_cmd max]
-  set hold [sta::worst_slack_cmd min]
-  utl::info FLW 971 [format "round %s on extracted parasitics: setup %.3f ns, hold %.3f ns" $round \
-                       [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
-  report_checks -path_delay max -group_path_count 5 -format end
-  report_checks -path_delay min -group_path_count 5 -format end
-  return [list $setup $hold]
-}
-
-# Only new and resized cells move in legalization; returns the resized ones
-proc top_legalize {masters_before} {
-  set held {}
-  set resized {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters_before $name]} {
-      continue
-    }
-    if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-      lappend resized $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  return $resized
-}
-
-# Nets whose pins changed or moved lose their wires and are routed again
-proc top_reroute {pins_before resized} {
-  set moved {}
-  foreach inst $resized {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-        dict set moved [[$iterm getNet] getName] 1
-      }
-    }
-  }
-  set rerouted 0
-  foreach net [[ord::get_db_block] getNets] {
-    set name [$net getName]
-    set pins [lsort [lmap iterm [$net getITerms] {set iterm}]]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins || [dict exists $moved $name]} {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      incr rerouted
-    }
-  }
-  utl::info FLW 995 "$rerouted nets to route again"
-  global_route -end_incremental
-  detailed_route {*}$::top_route_args
-
-  # Rerouted nets can break antenna rules again
-  for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route {*}$::top_route_args
-  }
-}
-set ::top_route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
+# Detailed routing and antenna rounds of eco_reroute (eco_rounds.tcl)
+set ::eco_route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
                         -droute_end_iter 64 -verbose 1]
+set ::eco_antenna_rounds 5
 
-set pins_before [top_net_pins]
+set pins_before [eco_net_pins]
 remove_fillers
-set masters_before [top_masters]
+set masters_before [eco_masters]
 
 estimate_parasitics -placement
 global_route -start_incremental
@@ -251,7 +122,7 @@ utl::info FLW 972 "$split nets that detour round a lane got buffers along their 
 # Cells added so far are placed and their nets routed before the repairs,
 # which then read those nets extracted. Parasitics read before such edits
 # stop the repairs with EST-0104 (inconsistent parasitics state).
-top_reroute $pins_before [top_legalize $masters_before]
+eco_reroute $pins_before [eco_legalize $masters_before]
 
 # Setup and hold
 # Buffer removal stops with GRT-0703 in incremental global routing (a removed
@@ -270,11 +141,11 @@ proc top_repair_timing {} {
 # also mends slew, capacitance and wire length; the gate copies hang on the
 # scan-enable nets of their originals, up to 2.5 mm away.
 for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
-  top_extract $round
+  eco_extract $round
   global_route -start_incremental
-  lassign [top_read_extraction $round] setup hold
-  set pins_before [top_net_pins]
-  set masters_before [top_masters]
+  lassign [eco_read_extraction $round] setup hold
+  set pins_before [eco_net_pins]
+  set masters_before [eco_masters]
   if {$round > 1 && $setup >= 0 && $hold >= 0} {
     global_route -end_incremental
     break
@@ -284,7 +155,7 @@ for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
       -match_cell_footprint -verbose
   }
   top_repair_timing
-  top_reroute $pins_before [top_legalize $masters_before]
+  eco_reroute $pins_before [eco_legalize $masters_before]
 }
 
 # The checker gives antennanp diodes no credit on Metal2 here (the required
@@ -336,7 +207,7 @@ proc top_lane_input_buffer {name term} {
 for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
   set block [ord::get_db_block]
   set resized {}
-  set pins_before [top_net_pins]
+  set pins_before [eco_net_pins]
   set ::top_pin_buffers {}
   set failing [top_antenna_pins]
   global_route -start_incremental
@@ -365,7 +236,7 @@ for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
     }
     dict set masters_after [$inst getName] [expr {$inst in $resized ? "" : [[$inst getMaster] getName]}]
   }
-  top_legalize $masters_after
+  eco_legalize $masters_after
   foreach inst $resized {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -384,13 +255,13 @@ for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
     }
   }
   global_route -end_incremental
-  detailed_route {*}$::top_route_args
+  detailed_route {*}$::eco_route_args
 }
 # Same-net Metal2 notches that the router leaves
 source $::env(TOP_FLOW_DIR)/notch_patch.tcl
 
-top_extract final
-top_read_extraction final
+eco_extract final
+eco_read_extraction final
 
 filler_placement $::env(FILL_CELLS)
 global_connect

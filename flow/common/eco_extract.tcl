@@ -1,4 +1,4 @@
-# Extraction for one round of the top's ECO, in a session of its own
+# Extraction for one round of an ECO, in a session of its own
 # extract_parasitics drops the router's patches from the wires it reads, so
 # the ECO's own session must never run it on the database that it writes.
 
