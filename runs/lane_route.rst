@@ -332,3 +332,72 @@ as before (the SPEF and GDS files differ in their dates). The slow abstract sess
 also writes the mean clock arrival at the lane's registers, 1.926 ns. ``signoff run
 signoff/cte_lane.toml -j 4`` then gave ``SIGNOFF PASS cte_lane: 30 passed``, the die-area
 goal among them, with the figures of ``runs/signoff.csv`` unchanged (``record`` passed).
+
+Rebuild on the second budget set
+--------------------------------
+
+The lane's budgets were set again once, from flat timing of the first set (commit
+``5014210``, ``runs/rebudget.rst``). ``make lane-eco lane-abstract`` rebuilt the lane from
+synthesis on the new constraints (03:10 to 03:49 UTC on 2026-12-25, commit ``e0d6a55``),
+with a new step in the ECO: each signal input whose net spans more than 50 um, with 1.2 ns
+of setup slack or more, gets a buffer beside its pin (FLW-0989: 77 inputs), so that a lane
+input carries only a stub of the lane's wire into the top's antenna count. Across the lane's
+inputs, the largest antenna ratio that the lane's own wiring puts on a gate, as the top's copy of
+the abstract gives it (``flow/cte_top/lane_lef.tcl``), fell from 301.1 (``in_data[32]``) to
+134.8 (``out_ready``).
+
+``signoff run signoff/cte_lane.toml -j 4 --record`` on that database failed on three counts:
+
+* ``structure``, ``equiv``, ``rtl``, ``gatesim`` (and through the bench ``power`` and
+  ``ir``): loops through the port buffers of ``scan_out[1]`` and ``scan_out[3]``. The ECO's
+  ``lane_port_buffer`` moved an output port to its new net and left an internal net of the
+  port's name, which the written netlist joined to the port. It had never been reached
+  before, because those two ports had had exactly one buffer as their load. The port now
+  keeps its net, and the driver's side moves to the new one.
+* ``electrical``: two ``sg13g2_buf_1`` on nets of 648 and 571 um (344.4 and 332.8 fF, limit
+  300) and an ``o21ai_1`` on 344 um (a 2.607 ns edge, limit 2.507). The ECO's repair reads
+  placement estimates. It now extracts the routed wires in a session of its own
+  (``flow/common/eco_rounds.tcl``, shared with the top's ECO) and repairs again:
+  ``repair_design`` found 4 slew misses and resized 2 cells, and the two nets it left got a
+  ``sg13g2_buf_4`` beside their drivers (FLW-0986). An OpenSTA session on the final ECO's slow
+  parasitics then showed no slew or capacitance miss.
+
+Only the ECO and the abstract were run again (04:34 to 04:49 UTC, commit ``5480195``;
+round 1 on extracted wires: setup +0.068 ns, hold +0.045 ns; final +0.073 / +0.045 ns).
+``signoff run signoff/cte_lane.toml -j 4 --record`` then gave::
+
+   PASS  slack        42 of 42 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  goals        2 of 2 items passed
+   SIGNOFF PASS cte_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table:: Lane sign-off, first and second budget set
+   :header-rows: 1
+
+   * - figure
+     - first set (e270551)
+     - second set (5480195)
+   * - setup slack, worst
+     - +0.233 ns
+     - +0.064 ns (``in_valid`` to ``u_read.credit_count[2]``, func, slow)
+   * - hold slack, worst
+     - +0.063 ns
+     - +0.042 ns
+   * - cell area
+     - 396,967 um2
+     - 400,977 um2
+   * - power on the workload
+     - 69.8 mW
+     - 70.6 mW
+   * - IR drop, worst rail
+     - 0.062%
+     - 0.057% (VDD)
+   * - port skew, slow
+     -
+     - 0.139 ns (0 of 574 port registers over 0.5 ns)
+   * - mean clock arrival at the registers, slow (abstract)
+     - 1.926 ns
+     - 1.844 ns

@@ -5,18 +5,18 @@ cte_lane,bench_idle_end_ns,33645
 cte_lane,bench_idle_start_ns,3645
 cte_lane,bench_load_end_ns,46725
 cte_lane,bench_load_start_ns,10885
-cte_lane,cell_area_um2,396967
+cte_lane,cell_area_um2,400977
 cte_lane,core_area_um2,1.75371e+06
 cte_lane,die_area_um2,1.81333e+06
 cte_lane,excepted_endpoints,0
 cte_lane,exceptions,2
-cte_lane,hold_slack_ns,0.063193
+cte_lane,hold_slack_ns,0.041973
 cte_lane,period_ns,10
-cte_lane,power_mw,69.7878
-cte_lane,setup_slack_ns,0.233054
+cte_lane,power_mw,70.5967
+cte_lane,setup_slack_ns,0.064436
 cte_lane,synth_cells,20594
 cte_lane,timed_endpoints,11656
-cte_lane,wire_length_um,1.22301e+06
+cte_lane,wire_length_um,1.31521e+06
 cte_top,bench_col_latency,4
 cte_top,bench_cube_cycles,512
 cte_top,bench_idle_end_ns,33645
