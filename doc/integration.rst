@@ -148,11 +148,11 @@ with the core, from ``rst_n`` or a reset that covers it, because the block count
 boundaries from the start of a run and has no frame marker. ``rst_n`` must then also be
 long enough for both FFTs.
 
-The clock is 4.885 ns late at the latest sink (the top's ``u_bins.lane_bin_data[130]``)
-and at most 3.797 ns at the lanes' flops and SRAMs, at the slow corner with the 5% late
-derate, against the specification's 5.1 ns from the pin (fast corner 2.156 ns). These
+The clock is 4.628 ns late at the latest sink (the top's ``u_bins.lane_bin_data[474]``)
+and at most 3.896 ns at the lanes' flops and SRAMs, at the slow corner with the 5% late
+derate, against the specification's 5.1 ns from the pin (fast corner 2.005 ns). These
 figures come from flat timing of both levels with their extracted parasitics, in the run
-record *Flat timing across both levels*, section Final views after the top's rebuild.
+record *Flat timing across both levels*, section Final views on the second budget set.
 
 Port budgets
 ------------
@@ -339,8 +339,11 @@ The top is built and signed off on the lane's abstract: its LEF (1701.12 x 1065.
 pins on Metal2 and Metal4 along one long edge, supply on TopMetal1), its timing views at
 the slow, typical and fast corners, and its GDS. One lane constraint set
 (``constraints/cte_lane_func.sdc`` and ``constraints/cte_lane_shift.sdc`` for the two modes)
-serves all four instances. Its port budgets were set by the lane farthest from each edge,
-so every instance meets them wherever it stands. The timing views were written with that
+serves all four instances. Its first port budgets were set by the lane farthest from each
+edge, so every instance meets them wherever it stands. They were then set once more from
+flat timing of the first set (the design plan, section Port budgets, gives the second set
+and the reason of each move; ``runs/rebudget.rst`` the figures), and the lane signs off
+with the second set. The timing views were written with that
 set and hold for input edges of up to 0.3 ns, which the top gives every lane data input as
 its maximum transition. The top's own flops are balanced to the lane's clock latency from
 those views.
@@ -348,9 +351,10 @@ those views.
 Flat timing with extracted parasitics over both levels checks all four contexts (``func``
 and ``shift`` at the slow and fast corners) with that one set. The run record *Lane port
 budgets against flat timing* holds the budget table: for every lane port its direction,
-bits and budget (ns), its worst setup slack in each of ``u_lane0`` to ``u_lane3`` (ns) at
-the slow corner, and its worst hold slack over the four instances (ns) at the fast corner.
-It is written by ``make budget-table`` and is refreshed there after the rebudget.
+bits, its budget before and after the rebudget (-max / -min, ns), and its worst setup
+slack (slow corner) and hold slack (fast corner) in each of ``u_lane0`` to ``u_lane3``
+before and after. It is written by ``make budget-table``; the first set's figures are kept
+from their run (commit ``afe51e7``) and the second set's come from the current databases.
 
 Power
 -----
@@ -374,26 +378,26 @@ is not counted.
      - idle
      - sustained
    * - standard cells, internal
-     - 4.556
-     - 123.428
+     - 4.609
+     - 124.771
    * - standard cells, switching
-     - 2.266
-     - 78.732
+     - 2.329
+     - 80.489
    * - standard cells, leakage
-     - 0.147
-     - 0.145
+     - 0.149
+     - 0.148
    * - standard cells, all
-     - 6.970
-     - 202.305
+     - 7.088
+     - 205.407
    * - of which clock tree
-     - 5.395
-     - 60.742
+     - 5.512
+     - 62.394
    * - SRAMs (16)
      - 0.061
      - 113.126
    * - total
-     - 7.031
-     - 315.431
+     - 7.149
+     - 318.533
 
 .. list-table:: Power by instance at the slow corner (1.08 V, 125 C), mW
    :header-rows: 1
@@ -406,46 +410,46 @@ is not counted.
      - of which clock tree
      - sustained SRAMs
    * - ``u_lane0``
-     - 0.844
-     - 0.585
+     - 0.861
+     - 0.602
      - 0.015
-     - 35.282
-     - 11.396
+     - 35.970
+     - 11.795
      - 28.282
    * - ``u_lane1``
-     - 0.844
-     - 0.585
+     - 0.861
+     - 0.602
      - 0.015
-     - 35.291
-     - 11.396
+     - 36.012
+     - 11.795
      - 28.282
    * - ``u_lane2``
-     - 0.844
-     - 0.585
+     - 0.861
+     - 0.602
      - 0.015
-     - 35.369
-     - 11.396
+     - 36.066
+     - 11.795
      - 28.282
    * - ``u_lane3``
-     - 0.844
-     - 0.585
+     - 0.861
+     - 0.602
      - 0.015
-     - 35.348
-     - 11.396
+     - 36.104
+     - 11.795
      - 28.280
    * - top's own logic
-     - 3.595
-     - 3.055
+     - 3.646
+     - 3.106
      - none
-     - 61.015
-     - 15.157
+     - 61.256
+     - 15.214
      - none
    * - all
-     - 6.970
-     - 5.395
+     - 7.088
+     - 5.512
      - 0.061
-     - 202.305
-     - 60.742
+     - 205.407
+     - 62.394
      - 113.126
 
 .. list-table:: Windows of the bench's runs
@@ -467,20 +471,17 @@ is not counted.
      - 3,584
      - 100.0%
 
-Idle standard-cell power is 3.4% of the sustained figure, against the specification's limit
-of 15%. Every figure above was made by ``make power-report`` at commit ``9d48578`` (with
-uncommitted changes to ``scripts/idle_power.sh``, ``scripts/idle_power.tcl``,
-``scripts/idle_power_session.tcl``, ``scripts/power.mk``, ``scripts/power_report.py``,
-``scripts/power_report.sh``, ``scripts/power_report.tcl`` and ``tb/cte_tb.sv``), on the
+Idle standard-cell power is 3.5% of the sustained figure, against the specification's limit
+of 15%. Every figure above was made by ``make power-report`` at commit ``c517296``, on the
 netlists of these databases and the parasitics extracted beside them:
 
-* ``build/cte_top/eco/6_final.odb`` (md5 ``67a9701a``)
-* ``build/cte_lane/eco/6_final.odb`` (md5 ``cfcdb823``)
-* ``build/cte_top/eco/6_final.spef`` (md5 ``418f03c7``)
-* ``build/cte_lane/eco/6_final.spef`` (md5 ``ab22dadb``)
+* ``build/cte_top/eco/6_final.odb`` (md5 ``2fbfaa8c``)
+* ``build/cte_lane/eco/6_final.odb`` (md5 ``9a2f9c21``)
+* ``build/cte_top/eco/6_final.spef`` (md5 ``fd5ccfb1``)
+* ``build/cte_lane/eco/6_final.spef`` (md5 ``906d1256``)
 
 The idle-power check of the same run, at the typical corner, printed ``IDLE-POWER PASS: idle
-8.393 mW is 3.5% of the workload's 240.578 mW (limit 15%, typical corner, final top and
+8.532 mW is 3.5% of the workload's 244.249 mW (limit 15%, typical corner, final top and
 final lane netlists, parasitics: top, lanes)``.
 
 .. end power-report table
@@ -521,10 +522,11 @@ Hand-off views
 Open items
 ----------
 
-The block is not signed off, while the lane passes its sign-off. The items below stand in
-the project's list of pending sign-off items, each with its figure from the top's sign-off
-of the rebuild at commit ``afe51e7``, where setup and hold are met at every corner and flat
-timing passes in all four contexts.
+The block is not signed off, while the lane passes its sign-off. The item below stands in
+the project's list of pending sign-off items, with its figure from the top's sign-off of
+the rebuild on the second budget set (commit ``c517296``), where setup and hold are met at
+every corner and mode, DRC, LVS, routing, antennas and IR pass, and flat timing passes in
+all four contexts.
 
 .. list-table::
    :header-rows: 1
@@ -532,19 +534,19 @@ timing passes in all four contexts.
 
    * - item
      - figure
-   * - top routing and DRC
-     - min-area errors on Metal2 to Metal4 (deck: M2.d 19,378, M3.d 4,942, M4.d 2,829) and
-       four M3.a widths at the east edge, all from router patches that the ECO's extraction
-       dropped; the flow now extracts in a separate session, not yet rerun
-   * - top antennas
-     - 5 nets at lane inputs over the Metal2 ratio (worst 284.36), counted against gate
-       areas scaled to what the lane's own wiring leaves of the limit
    * - top port-register skew
-     - 0.790 ns from the mean at slow and 0.556 ns at typical (limit 0.5 ns), 21 of 1,305
-       port registers over, in ``u_bins.lane_bin_data`` on 1 mm leaf wires
-   * - lane budgets
-     - Still the first set. The rebudget from flat timing and the second closure of both
-       levels have not been made, and the budget table gives each port's slack before it.
+     - 1.021 ns from the mean at slow and 0.649 ns at typical (limit 0.5 ns), 94 and 67 of
+       1,304 port registers over, latest ``u_bins.lane_bin_data[474]`` at 4.408 ns against
+       a mean of 3.387 ns: bin registers on the clock script's leaf buffers and on the bin
+       gates' deep trees come in late, while the other port registers sit at the earlier
+       target set by the second set's lane (3.640 ns)
+   * - antennas inside the lane, stricter deck
+     - outside sign-off: the stricter antenna deck of the sign-off tool's notes finds three
+       gates inside the lane over a ratio of 220 (263.9 at most), from the lane's own
+       wiring, in the lane's GDS alone as in the top's; none at a pin edge
+   * - ``make signoff`` from a clean checkout
+     - not yet run on the second budget set; its steps were run one by one in the work
+       tree
 
 Until these close, every timing figure above is that of the current final databases and
 may change with the fixes.

@@ -5,7 +5,7 @@ Fennimore-CTE is the range-Doppler corner-turn engine of an in-cabin radar proce
 IHP SG13G2 at 100 MHz: four copies of the hardened lane ``cte_lane`` inside the top
 ``cte_top``, with 16 two-port SRAMs. Release 1.0 is the whole implementation repository,
 from which both levels are built to GDS with the installed tools. This note describes the
-repository at commit ``9d48578``, and every figure below names the commit and the run that
+repository at commit ``c517296`` (the second budget set), and every figure below names the commit and the run that
 made it.
 
 The design is not signed off. The lane passes its sign-off, and the open items of the top
@@ -114,20 +114,21 @@ Figures
      - commit, run
    * - lane sign-off
      - SIGNOFF PASS
-     - SIGNOFF PASS
-     - ``e270551``, lane sign-off
+     - SIGNOFF PASS on the second budget set
+     - ``5480195``, lane sign-off
    * - top sign-off
      - SIGNOFF PASS
-     - SIGNOFF FAIL on routing, drc and antenna, clocks open; setup and hold met
-     - ``afe51e7``, top sign-off on its ECO database
+     - SIGNOFF FAIL: clocks open (port skew); setup, hold, DRC, LVS, routing, antennas
+       and IR met
+     - ``c517296``, top sign-off on its ECO database
    * - flat timing, four contexts
      - slack of at least 0
-     - pass in all four contexts; ``func`` slow setup +0.035 ns, fast hold +0.037 ns
-     - ``afe51e7``, ``make flat-timing``
+     - pass in all four contexts; ``func`` slow setup +0.151 ns, fast hold +0.055 ns
+     - ``c517296``, ``make flat-timing``
    * - clock insertion
      - 5.1 ns
-     - 4.741 ns
-     - ``afe51e7``, ``make clock-insertion``
+     - 4.628 ns
+     - ``c517296``, ``make clock-insertion``
    * - sustained rate
      - 512 cycles a cube
      - 512
@@ -138,12 +139,12 @@ Figures
      - ``0820c82``, bench ``+test=workload``
    * - idle standard-cell power
      - 15% of sustained
-     - 3.4% at slow (6.970 of 202.305 mW), 3.5% at typical
-     - ``9d48578`` with the power-report scripts not yet committed, ``make power-report``
+     - 3.5% at slow (7.088 of 205.407 mW), 3.5% at typical
+     - ``c517296``, ``make power-report`` and ``make idle-power``
    * - static IR drop
      - 1.5% a level
-     - top 0.239%, lane 0.062%
-     - ``afe51e7`` top sign-off, ``28d05dc`` lane sign-off
+     - top 0.250%, lane 0.057%
+     - ``c517296`` top sign-off, ``5480195`` lane sign-off
    * - outlines
      - top 1.3:1, lane at most 2:1
      - top 3642.72 x 2801.92 um (1.300:1), lane 1701.12 x 1065.96 um (1.60:1)
@@ -152,12 +153,11 @@ Figures
 Open items
 ----------
 
-* Top routing and DRC: min-area errors on Metal2 to Metal4 from router patches that the
-  ECO's extraction dropped (the flow now extracts in a separate session, not yet rerun).
-* Top antennas at five lane inputs.
-* Top port-register skew, 0.790 ns from the mean at slow against 0.5 ns.
-* The lane's budgets are still the first set. The rebudget from flat timing and the second
-  closure of both levels have not been made.
-
-The first three stand in the list of pending sign-off items, each with the run that
-measured it.
+* Top port-register skew, 1.021 ns from the mean at slow and 0.649 ns at typical against
+  0.5 ns; it stands in the list of pending sign-off items with the run that measured it.
+* Outside sign-off, the stricter antenna deck finds three gates inside the lane over a
+  ratio of 220, from the lane's own wiring.
+* ``make signoff`` has not been run from a clean checkout on the second budget set.
+  ``make handoff`` ran on its databases in the work tree (``runs/handoff.rst``, section
+  Second budget set), not from a clean build.
+* Release 1.0 itself (``signoff run --release`` on both levels) has not been made.

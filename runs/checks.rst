@@ -338,3 +338,52 @@ extraction beside each:
 
 These netlists are those of a database whose routing fails sign-off on min-area patches
 (``runs/cte_top_route.rst``); the patches do not change the netlist.
+
+Checks on the second budget set
+-------------------------------
+
+``make four-state scan-flush idle-power check-floorplan`` (06:01 to 06:10 UTC on
+2026-12-25, commit ``c517296``) on the ECO databases of the lane rebuilt on the second
+budget set and of the top rebuilt on it, with the flow's typical extraction beside each:
+
+* four-state: ``FOUR-STATE PASS: 26 control outputs known after reset`` on the RTL and on
+  the netlists;
+* scan flush: ``SCAN-FLUSH PASS: 4 chains, 761 shift cycles (lane)`` and ``SCAN-FLUSH PASS:
+  21 chains, 1273 shift cycles (top)``; the trace found 2,658 lane and 15,445 top flops;
+* idle power: ``IDLE-POWER PASS: idle 8.532 mW is 3.5% of the workload's 244.249 mW``
+  (limit 15%, typical corner);
+* floorplan: ``check_floorplan: 0 of 18 checks failed``.
+
+Stricter antenna deck on the second budget set
+----------------------------------------------
+
+The same edited copy of the kit's antenna deck (made as the sign-off tool's notes on
+closing give it, outside the repository, by hand) ran with KLayout on the top's ECO GDS
+and, for the first time, on the lane's own ECO GDS (06:19 to 06:36 UTC on 2026-12-25).
+Markers were counted from the report databases by gate polygon (two a gate), with the
+largest cumulative ratio of each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - polygons over 200
+     - over 220
+     - worst ratio
+   * - top rebuilt on the second set (``c517296``)
+     - 26
+     - 6
+     - 263.9 (Metal2, inside the lane at 1320.2, 348.9 of the lane)
+   * - lane alone on the second set (``5480195``)
+     - 16
+     - 6
+     - 263.9, the same gate
+
+All six polygons over 220 in the top's GDS are the lane's own: the lane's GDS alone shows
+the same six at the same ratios (three gates, 263.9, 233.1 and 224.5, about 340 um above the
+lane's south edge, far from its pins). Sign-off's antenna check passes them in both
+levels; whether the lane's repair put a diode on them that this deck does not credit was
+not looked into. No gate at a lane's pin edge is over 220 any more
+(before: 10 polygons over 220 on the ``4322c94`` top, most near the pin edges). The three
+lane gates stay open; a stronger repair inside the lane (a jumper or a larger diode) was
+not tried.

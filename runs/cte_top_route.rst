@@ -542,3 +542,98 @@ extraction fault above was found, so no sign-off figure stands for it.
      - pass; power on the workload 350.1 mW
    * - cell area
      - 659,610 um2
+
+Trial of the two fixes on the first budget set
+----------------------------------------------
+
+The ECO's extraction in a session of its own and the climbing leaf groups (commit
+``79bd3d6``) had not run end to end. A clean copy of the work tree at ``d825ede``, with the
+first set's lane views and GDS copied in (not linked), ran ``make top-eco`` from synthesis
+(03:09 to 05:22 UTC on 2026-12-25). The tree step gave the north strip's flops 3.601 to
+4.441 ns and the south strip's 3.555 to 4.313 ns at slow (FLW-0988); the ECO took three
+rounds (extracted: round 1 setup +0.128 / hold -0.188 ns, round 2 -0.029 / +0.041, round 3
+and final +0.104 / +0.050 ns). ``signoff run signoff/cte_top.toml -j 4 --only
+routing,clocks,antenna`` (own ``--out``) on its database:
+
+* routing: no min-area or narrow-shape error left; its four pending rows fail only because
+  nothing fails under them. The extraction in a separate session keeps the router's patches.
+* clocks: port skew 0.539 ns at slow (limit 0.5; 157 of 1,305 port registers over, latest
+  ``u_bins.lane_bin_data[264]`` at 4.322 ns against a mean of 3.783 ns), typical within the
+  limit. Against 0.790 ns at ``afe51e7``, the climbing leaves took 0.25 ns off.
+* antenna: one net, ``u_lane2/bin_data[121]`` at 233.88 on Metal2, against the scaled gate
+  area of a first-set lane input.
+
+This trial used the first set and the ECO before the pin buffers, so it stands for no sign-off;
+it showed that the extraction fix holds and how far the tree change goes.
+
+Rebuild on the second budget set
+--------------------------------
+
+The top was rebuilt from synthesis on the views of the lane signed off with the second
+budget set (``make top-eco``, 04:50 to 06:01 UTC on 2026-12-25, commits ``5480195`` and
+``c517296``, which differ only in records). What changed in the flow since ``afe51e7``:
+each ECO round is extracted in a session of its own (``flow/common/eco_rounds.tcl``, shared
+with the lane's ECO); late leaf groups climb the tree (``cts.tcl``); a lane input still over
+the antenna limit after the ECO gets a buffer beside its pin; and the lane itself now
+buffers its far-reaching inputs beside their pins, so the lane's own antenna ratio at an
+input is at most 134.8 and no input is left at the tenth of its gate area (FLW-0959: 316
+lane inputs, 0 at a tenth).
+
+.. list-table:: Rebuild on the second budget set
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - clock tree
+     - FLW-0984: lane clock pins 1.752 to 1.841 ns, target 3.640 ns (lane mean 1.844 ns);
+       FLW-0988 after the leaf groups: lane pins 1.759 to 2.018 ns, north strip 3.390 to
+       3.903 ns, south strip 3.578 to 4.373 ns at slow
+   * - global route
+     - antenna repair from 448 violations to 0
+   * - detailed route
+     - 0 violations, 0 notches to fill
+   * - ECO
+     - 30 detours buffered; round 1 (extracted) setup -0.192 / hold -0.271 ns; repair 573
+       slew misses, 326 buffers in 625 nets, 142 resized, 485 hold endpoints; round 2
+       -0.192 / +0.032 ns; round 3 and final +0.149 / +0.052 ns; no antenna violation left,
+       so no pin buffer was needed
+
+``signoff run signoff/cte_top.toml -j 8 --record`` on this database (work tree at
+``c517296``, 06:01 to 06:47 UTC on 2026-12-25) ended::
+
+   FAIL  antenna      1 of 2 items passed
+           fail pending/nets: nothing fails under the pending row cte_top:antenna:nets: remove the row
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        39 of 39 items passed
+   FAIL  routing      6 of 10 items passed
+           fail pending/rules/Min_Area/Metal2: nothing fails under the pending row ...: remove the row
+           (and the same for Min_Area/Metal3, Min_Area/Metal4, NS_Metal/Metal3)
+   OPEN  clocks       14 of 16 items passed
+           fail port_skew/func/slow_1p08V_125C/clk: 1.0214 ns (at most 0.5), u_bins.lane_bin_data[474]$_DFF_P_/CLK at 4.408, mean 3.387; 94 of 1304 port registers over
+           fail port_skew/func/typ_1p20V_25C/clk: 0.64912 ns (at most 0.5), u_bins.lane_bin_data[474]$_DFF_P_/CLK at 2.811, mean 2.162; 67 of 1304 port registers over
+   PASS  lvs          10 of 10 items passed
+   FAIL  drc          3 of 7 items passed
+           fail pending/rule/M2.d: nothing fails under the pending row cte_top:drc:rule/M2.d: remove the row
+           (and the same for M3.d, M4.d, M3.a)
+   SIGNOFF FAIL cte_top (not signed off): 26 passed; failed: routing, antenna, drc; open: clocks
+
+The routing, antenna and DRC rows were removed from ``signoff/pending``; ``signoff run
+signoff/cte_top.toml -j 6 --only antenna,routing,clocks`` (own ``--out``) on the same
+database then gave antenna PASS and routing PASS (DRC, 43 minutes, was not run again).
+
+* Setup and hold met at every corner and mode: +0.151 ns (``apb_paddr[9]`` into
+  ``u_apb.prdata[1]``, ``pclk``), hold +0.055 ns. IR 0.250% (VSS), 0.176% (VDD); power on
+  the workload 353.6 mW; cell area 657,510 um2.
+* No antenna violation: the lane's pin buffers left no input at a tenth of its gate area,
+  the repair after global route took 448 violations to 0, and the ECO needed no pin buffer
+  of its own.
+* Port skew got worse: 1.021 ns at slow, against 0.790 ns at ``afe51e7`` and 0.539 ns in
+  the trial on the first set. The second set's lane has its registers 0.08 ns earlier
+  (1.844 ns behind its pins, against 1.926), so the top's target fell from 3.724 to 3.640
+  ns and the port registers' mean came to 3.387 ns, while the latest, the bin stage's
+  ``u_bins.lane_bin_data`` registers, did not move: ``[474]`` sits in the south strip at
+  the foot of the middle channel (1817.8, 215.5) on ``clock_leaf_25``, a leaf buffer of the
+  clock script, and the north bin registers hang on gate copies with 32-leaf trees over up
+  to 1.2 mm (``u_bins.u_gate_bin.u_cell_north_west``: x 579 to 1778 um). The fix belongs in
+  the tree script (the bin gates' trees and the leaf groups that climb); it was not made
+  in this session.

@@ -534,11 +534,52 @@ patches dropped by the ECO's extraction). The patches are min-area metal on wire
 stay where they are, so they change the parasitics very little, but the figures are from
 that database and are to be taken again on a clean one.
 
+Final views on the second budget set
+-----------------------------------
+
+``make flat-timing budget-table clock-insertion`` at commit ``c517296`` (records written
+after it), 06:08 to 06:20 UTC on 2026-12-25, on the final views from sign-off of the lane
+rebuilt on the second budget set (its sign-off passes, ``runs/lane_route.rst``) and of the
+top rebuilt on that lane (``runs/cte_top_route.rst``, Rebuild on the second budget set).
+All four contexts pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - context
+     - setup worst (ns)
+     - hold worst (ns)
+     - failing endpoints
+   * - func/slow
+     - +0.151
+     - +0.190
+     - 0
+   * - func/fast
+     - +3.349
+     - +0.055
+     - 0
+   * - shift/slow
+     - +2.253
+     - +0.190
+     - 0
+   * - shift/fast
+     - +6.870
+     - +0.055
+     - 0
+
+The worst setup path at func/slow is ``apb_paddr[9]`` to ``u_apb.prdata[1]`` (``pclk``,
++0.151 ns); the worst through a lane is ``col_ready`` to the south-west spare clock gate
+(+0.240 ns). ``rfft_valid`` into ``u_lane3/in_valid``, +0.035 ns on the first set, no longer
+leads. Clock insertion passes in all four contexts: the latest sink is
+``u_bins.lane_bin_data[474]`` at 4.628 ns (func/slow, derated, limit 5.1 ns), against 4.741 ns
+on the first set; the lanes' registers reach 3.634 to 3.896 ns at the latest. The budget
+table, before and after the rebudget, is ``runs/budget_table.rst``; the summary of the worst
+paths per context and instance is ``runs/flat_summary.rst`` (``make flat-summary``).
+
 Not done
 --------
 
 The sections from Placed estimates on were made on placed databases, before any final
-view existed; the sections Final views, Final views after the second top ECO and Final
-views after the top's rebuild and Final views at afe51e7 hold the figures from final
-views. The lanes' budgets have not been set again (the "after rebudget" column);
-``scripts/rebudget.py`` proposes the moves from the pin files but was not applied.
+view existed; the sections from Final views on hold the figures from final views. The
+last section is the one flat timing of the second budget set; the budgets were set once
+and not again.

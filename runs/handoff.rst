@@ -150,3 +150,22 @@ Not done
 - The flat timing reports are older than this commit. Flat timing itself still fails in
   three contexts (Flat timing summary, section Contexts).
 - The design is not signed off, so these are views of the best routed databases.
+
+Second budget set
+-----------------
+
+``make handoff HANDOFF_REBUILD=0 HANDOFF_WORK=/var/cache/fennimore-cte/h3work`` ran again on
+the ECO databases of the lane and the top rebuilt on the second budget set (work tree at
+``c517296`` with this session's records not yet committed, so the manifest records
+``c517296-dirty``; the flow and constraint files were those of the commit). It took
+1 min 1 s and ended with ``HANDOFF-CHECK PASS: 47 files, 300201718 bytes, as listed in
+build/handoff/MANIFEST.csv``. Databases: ``build/cte_lane/eco/6_final.odb`` md5
+``9a2f9c215f8662d4baa881cf38d46a75``, ``build/cte_top/eco/6_final.odb`` md5
+``2fbfaa8c2c1efc9fb612e745fc8eecc4``. The lane's SDCs in the folder are the second set.
+Manifest excerpt (file, bytes, md5, stage, database md5, commit)::
+
+   cte_lane/cte_lane_func.sdc, 240470 bytes, md5 d885e21e72f77ed53ed0e5575e0c82bd, 6_final (eco), database md5 9a2f9c215f8662d4baa881cf38d46a75, c517296-dirty
+   cte_lane/cte_lane_slow.lib, 413441 bytes, md5 f279ba0368a4c6c845086a4da1729600, 6_final (eco), database md5 9a2f9c215f8662d4baa881cf38d46a75, c517296-dirty
+   cte_top/cte_top.gds, 75692030 bytes, md5 73b79909d1c9fc03eff7570d78c71c7d, 6_final (eco), database md5 2fbfaa8c2c1efc9fb612e745fc8eecc4, c517296-dirty
+   cte_top/cte_top_slow.lib, 1388667 bytes, md5 e0e454d6843aaa9ee75c68e5b9f19c6f, 6_final (eco), database md5 2fbfaa8c2c1efc9fb612e745fc8eecc4, c517296-dirty
+   flat_timing/summary.rst, 7994 bytes, md5 68ad2a9d640fd6d9c9479a07bb42a390, final views from signoff, database md5 9a2f9c215f8662d4baa881cf38d46a75 2fbfaa8c2c1efc9fb612e745fc8eecc4, c517296-dirty

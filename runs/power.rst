@@ -144,3 +144,15 @@ Not checked
 * ``duplicates --change`` leaves two rows on the new scripts, both the shell preamble and
   option loop that every project script shares. The session that the two power scripts
   shared now stands once, in ``scripts/idle_power_session.tcl``.
+
+Second budget set
+-----------------
+
+``make power-report`` ran again at commit ``c517296`` (06:35 to 06:41 UTC on 2026-12-25,
+358 s) on the ECO databases of the lane and the top rebuilt on the second budget set, and
+rewrote the integration notes' Power section. At the slow corner: standard cells 7.088 mW
+idle and 205.407 mW sustained (clock tree 5.512 and 62.394 mW), SRAMs 0.061 and 113.126 mW,
+total 7.149 and 318.533 mW; each lane 35.97 to 36.10 mW of standard cells sustained, the
+top's own logic 61.256 mW. ``POWER-REPORT PASS: idle standard cells 7.088 mW are 3.5% of the
+sustained 205.407 mW (limit 15%, slow corner (1.08 V, 125 C))``. The sections above hold the
+first set's run.

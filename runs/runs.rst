@@ -236,3 +236,39 @@ table give the tool's own lines, the diagnosis and what followed.
      - 0
      - 27,153
      - 659,607
+   * - top
+     - trial on the first set in a clean copy at d825ede: ECO extraction in its own
+       session, climbing leaf groups; ``--only routing,clocks,antenna``
+       (``cte_top_route.rst``, Trial of the two fixes)
+     - d825ede
+     - partial sign-off: routing clean, port skew 0.539 ns, antenna 1 net
+     - +0.104 (ECO, extracted)
+     - 0
+     - +0.050 (ECO)
+     - 0
+     - not run
+     - not read
+   * - lane
+     - rebuilt from synthesis on the second budget set; ECO with pin buffers and a
+       repair on extracted wires; whole sign-off (``lane_route.rst``, Rebuild on the
+       second budget set)
+     - 5480195
+     - sign-off, PASS
+     - +0.064
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 400,977
+   * - top
+     - rebuilt from synthesis on the second set's lane; whole sign-off
+       (``cte_top_route.rst``, Rebuild on the second budget set)
+     - c517296
+     - sign-off, FAIL only on port skew (1.021 ns); routing, antenna and DRC failed only
+       on stale pending rows
+     - +0.151
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 657,510

@@ -20,33 +20,35 @@ these in a 2 x 2 array with 50 um channels and strips of top logic north and sou
 
 Every figure names the commit whose files made it and the run or record it comes
 from; figures from placement or an interim abstract are estimates. The design is
-**not signed off**. The lane's whole sign-off run on its ECO database gives SIGNOFF
-PASS. The top, rebuilt at afe51e7 with an ECO timed on extracted parasitics, meets setup
-and hold at every corner, and flat timing across both levels passes in all four contexts.
-Its whole sign-off run still fails: routing and DRC on min-area errors that the ECO made
-itself (its extraction dropped the router's patches; fixed in the flow since, not yet
-rerun), antennas at five lane inputs, and port skew (0.790 ns). Each miss stands under a
-row of `signoff/pending` (figures in `runs/signoff.csv`). The budgets have not been set
-again.
+**not signed off**. The lane's budgets were set once more from flat timing of the first
+set (`runs/rebudget.rst`), and both levels were rebuilt on that second set: the lane's
+whole sign-off gives SIGNOFF PASS, and flat timing across both levels passes in all four
+contexts. The top's whole sign-off run passes setup, hold, DRC, LVS, routing, antennas,
+IR and the rest, and fails only on port-register skew (1.021 ns at slow, 0.649 ns at
+typical, limit 0.5 ns); routing, antenna and DRC failed in that run only on pending rows
+that nothing failed under any more, which were removed. The miss stands under its rows of
+`signoff/pending` (figures in `runs/signoff.csv`). `make signoff` has not been run from a
+clean checkout on this set.
 
 | target | limit | measured | commit, run | status |
 |---|---|---|---|---|
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (die-area goal included) | e270551, lane rebuilt from synthesis, `signoff run signoff/cte_lane.toml -j 4` (`runs/lane_route.rst`) | met at the lane |
-| core clock, lane, slow corner with OCV | 10 ns, slack >= 0 | setup +0.233 ns, hold +0.063 ns (fast) | 28d05dc, lane sign-off after ECO (`runs/lane_route.rst`) | met at the lane |
-| core clock, top | 10 ns, slack >= 0 | setup +0.151 ns (func, slow), hold +0.037 ns (fast); every mode and corner met. Before: -0.460 ns at 4322c94 | afe51e7, top sign-off after the rebuild (`runs/cte_top_route.rst`, Closing the first budget set) | met |
-| flat timing, four contexts | slack >= 0 | func/slow setup +0.035 ns (rfft_valid into u_lane3), hold +0.037 ns (fast); shift/slow and shift/fast met; the top's budget reference now taken over the top's own registers | afe51e7 top, e270551 lane, final views from sign-off (`runs/flat_timing.rst`, `runs/budget_table.rst`) | met on the first budget set; budgets not set again |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (die-area goal included), second budget set | 5480195, lane rebuilt from synthesis, `signoff run signoff/cte_lane.toml -j 4 --record` (`runs/lane_route.rst`, Rebuild on the second budget set) | met at the lane |
+| core clock, lane, slow corner with OCV | 10 ns, slack >= 0 | setup +0.064 ns, hold +0.042 ns (second set; +0.233 / +0.063 ns on the first) | 5480195, same run | met at the lane |
+| lane budgets | set once more from flat timing, one set for four instances | second set: each port group moved once (`runs/rebudget.rst`, design plan section Port budgets) | 5014210 from flat timing at afe51e7 | done |
+| core clock, top | 10 ns, slack >= 0 | setup +0.151 ns (func, slow), hold +0.055 ns (fast); every mode and corner met | c517296, top sign-off of the rebuild on the second set (`runs/cte_top_route.rst`) | met |
+| flat timing, four contexts | slack >= 0 | func/slow setup +0.151 ns, hold +0.055 ns (fast); shift/slow +2.253 ns, shift/fast +6.870 ns; before and after per port and instance in `runs/budget_table.rst` | c517296 top, 5480195 lane, final views from sign-off (`runs/flat_timing.rst`) | met on the second budget set |
 | sustained rate | 512 cycles a cube | 512 | 0820c82, bench `+test=workload` through `signoff --only bench` | met |
 | column-read latency | at most 7 cycles | 4 | 0820c82, same run | met |
-| clock insertion, pin to any flop or SRAM, derated | 5.1 ns | 4.741 ns latest (the top's u_bins.lane_bin_data[130]), slow corner, both levels flat | afe51e7 top, e270551 lane, `make clock-insertion` (`runs/flat_timing.rst`) | met |
-| idle standard-cell power | at most 15% of sustained | 3.5% (8.388 of 240.676 mW, typical corner); 3.4% at slow by `make power-report` on the 4322c94 databases (`runs/power.rst`) | afe51e7 top, e270551 lane, `make idle-power` (`runs/checks.rst`) | met |
+| clock insertion, pin to any flop or SRAM, derated | 5.1 ns | 4.628 ns latest (the top's u_bins.lane_bin_data[474]), slow corner, both levels flat | c517296 top, 5480195 lane, `make clock-insertion` (`runs/flat_timing.rst`) | met |
+| idle standard-cell power | at most 15% of sustained | 3.5% (8.532 of 244.249 mW, typical corner); 3.5% at slow (7.088 of 205.407 mW) by `make power-report` (`runs/power.rst`) | c517296 top, 5480195 lane, `make idle-power` (`runs/checks.rst`) | met |
 | lane outline | at most 2:1, 53% starting utilization | 1701.12 x 1065.96 um die (1,813,326 um2), 1.60:1, 52.5%, now fixed in `flow/cte_lane/config.mk` | 900ecf4 RTL, e270551 flow, `scripts/check_floorplan.tcl`; die-area goal of the limits passed at e270551 | met, frozen |
 | top outline | 1.3:1, channels at most 50 um | 3642.72 x 2801.92 um die (10,206,610 um2), 1.300:1, channels 49.92 and 50.00 um, strips 360 um north and 260 um south | 4c99e18, `scripts/check_floorplan.tcl` on the placed top (`runs/cte_top_place.rst`) | met, frozen |
 | strip routing | no overflow | 0 on every layer at global route, north strip 360 um; detailed route 0 violations | ce5b3ec to f55e862, top global and detailed route (`runs/cte_top_route.rst`) | met |
-| static IR drop | 1.5% a level | lane 0.062% (VDD), 0.045% (VSS); top 0.239% (2.87 mV), worst rail | e270551 lane sign-off; afe51e7 top sign-off | met |
-| lane DRC, LVS, antennas | clean | 0, clean, 0 | 28d05dc, lane sign-off | met |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks passed; routing, drc and antenna failed, clocks open (port skew); slack failed only on its stale pending row | afe51e7, `signoff run signoff/cte_top.toml -j 6 --record` (`runs/cte_top_route.rst`) | open: routing, DRC, antenna, port skew |
-| top DRC, LVS, antennas | clean | DRC: min-area M2.d 19,378, M3.d 4,942, M4.d 2,829, M3.a 4, all from the router's patches dropped by the ECO's extraction (no M2.b left); LVS clean; antenna 5 nets at lane inputs | afe51e7, top sign-off | open |
-| top clocks | port registers within 0.5 ns of the mean, clock-pin slew at most 150 ps | 0.790 ns slow, 0.556 ns typical (21 and 10 of 1,305 registers over, u_bins.lane_bin_data on 1 mm leaf wires); a further step in the tree script, committed after, is not yet signed off | afe51e7, top sign-off | open: port skew |
+| static IR drop | 1.5% a level | lane 0.057% (VDD), 0.040% (VSS); top 0.250% (3.0 mV, VSS), worst rail | 5480195 lane sign-off; c517296 top sign-off | met |
+| lane DRC, LVS, antennas | clean | 0, clean, 0 | 5480195, lane sign-off | met |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks passed; clocks open (port skew); routing, antenna and DRC failed only on stale pending rows (removed; an `--only antenna,routing,clocks` run afterwards) | c517296, `signoff run signoff/cte_top.toml -j 8 --record` (`runs/cte_top_route.rst`) | open: port skew |
+| top DRC, LVS, antennas | clean | DRC clean (862 rules of the kit deck), LVS clean, antenna 0 nets; the stricter antenna deck finds no gate over 220 at a lane's pin edge, and 3 gates inside the lane (263.9 at most) from the lane's own wiring (`runs/checks.rst`) | c517296, top sign-off | met in sign-off; 3 lane gates open in the stricter deck |
+| top clocks | port registers within 0.5 ns of the mean, clock-pin slew at most 150 ps | 1.021 ns slow, 0.649 ns typical (94 and 67 of 1,304 registers over, u_bins.lane_bin_data on leaf buffers of the clock script and deep bin-gate trees); 0.539 ns in a trial on the first set | c517296, top sign-off | open: port skew |
 | lane cells | about 15,000 | 19,443 logic cells at 8 CORDIC iterations (no value in 8 to 14 comes nearer) | 311d7cb, `runs/cells_cte_lane.rst` | over the estimate |
 | top's own cells | about 15,000 | 15,692 logic cells at first synthesis (area script); 10,400 on the frozen netlist (speed script) | 311d7cb and 900ecf4, `runs/cells_cte_top.rst` | met |
 | coverage | 90% lines and branches | lane 100% / 100%, top 100% / 99.4% | acd0262, `signoff --only coverage` | met |
@@ -95,8 +97,9 @@ Verilog, KLayout, Python 3 and GNU make, and the IHP SG13G2 kit in `$PDK_ROOT/ih
 the lane signs off, the top fails drc, clocks and record with slack open, and flat timing
 fails; every other own check passes. The top's routed database it built is the same as the
 work tree's, whose sign-off is recorded in `runs/cte_top_route.rst`. The lane's sign-off
-runs beside the top's flow in that target. It has not been run since; the levels of
-afe51e7 and e270551 were built and signed off in the work tree.
+runs beside the top's flow in that target. It has not been run since; the levels of the
+second budget set (lane 5480195, top c517296) were built and signed off in the work tree,
+step by step, with the same targets.
 
 ## Layout of the repository
 
