@@ -637,3 +637,29 @@ database then gave antenna PASS and routing PASS (DRC, 43 minutes, was not run a
   to 1.2 mm (``u_bins.u_gate_bin.u_cell_north_west``: x 579 to 1778 um). The fix belongs in
   the tree script (the bin gates' trees and the leaf groups that climb); it was not made
   in this session.
+
+Port skew after the rebuild: where the late registers hang
+----------------------------------------------------------
+
+From sign-off's own clock arrivals (``build/signoff/cte_top/timing/func/slow_1p08V_125C``,
+read by hand): all 94 registers over the limit are ``u_bins.lane_bin_data`` (640 registers,
+3.050 to 4.408 ns); every other group of the top's registers lies within 2.94 to 3.59 ns.
+The late ones, by the clock cell that drives them (database of the ECO):
+
+* ``clock_leaf_25``, one register at the foot of the middle channel (1817.8, 215.5), at
+  4.408 ns. It is one of the clock script's leaf groups, and it climbed onto
+  ``clknet_3_0_0`` of the south-east bin gate's tree, whose other sinks lie near x = 3,300
+  um, 1.5 mm away.
+* Half of that gate's tree (the leaves under ``clknet_3_0`` to ``clknet_3_3``) at 4.25 to
+  4.28 ns, while the other half (under ``clknet_3_6`` and ``clknet_3_7``) is at 3.64 ns:
+  the climbed group's 1.5 mm wire loads the nets above those leaves.
+* The leaf groups ``clock_leaf_20`` to ``clock_leaf_29`` of the south strip, fed from the
+  split nets ``clock_split_11`` and ``clock_split_12``, at 4.01 to 4.15 ns.
+
+So the climb that took 0.25 ns off on the first set's tree now loads a gate tree far from
+the group. A trial in a clean copy (``cts.tcl`` with a climb refused onto a net that
+already drives 8 loads, judged at the tree step with placement estimates) left the south
+strip's latest flop at 4.474 ns against 4.373 ns without it (9 climbs instead of 14), so
+it was not kept. The fix that the figures point to is to feed the bin registers near the
+channel from a gate copy near them, and to let a group climb only onto a net whose
+driver is near it; neither was tried.
