@@ -663,3 +663,43 @@ strip's latest flop at 4.474 ns against 4.373 ns without it (9 climbs instead of
 it was not kept. The fix that the figures point to is to feed the bin registers near the
 channel from a gate copy near them, and to let a group climb only onto a net whose
 driver is near it; neither was tried.
+
+Gate copies nearer their registers (judged at the tree step and global route)
+-----------------------------------------------------------------------------
+
+``cts_pre.tcl`` now cuts each side of the channel again halfway to the die's edge, so a
+gate whose registers lie near the channel and far out gets a copy in each part, and a part
+with fewer registers than ``TOP_GATE_SPLIT_MIN`` joins the nearest copy instead of staying
+on the original gate. In a clean copy from the rebuild's placement (``make top-cts
+top-grt`` with the placed database and lane views copied in), the tree step made 57 gate
+copies (50 before) and moved 28 clock pins to leaf groups with 1 climb (58 and 14 before).
+Clock arrival at slow on placement estimates, over the top's 4,707 registers, read by an
+OpenSTA session on each tree-step database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree step
+     - mean (ns)
+     - earliest (ns)
+     - latest (ns)
+     - bin registers (ns)
+     - more than 0.5 ns from the mean
+   * - rebuild on the second set (``c517296``)
+     - 3.675
+     - 3.390
+     - 4.373
+     - 3.532 to 4.373
+     - 28
+   * - gate copies nearer their registers
+     - 3.672
+     - 3.297
+     - 3.929
+     - 3.545 to 3.790
+     - 0
+
+FLW-0988: north strip 3.297 to 3.929 ns, south strip 3.552 to 3.850 ns (before: 3.390 to
+3.903 and 3.578 to 4.373). Setup at the tree step -0.357 ns (before -0.438), hold +0.048
+ns (the same). Global route: no overflow on any layer, antenna repair to 0. The change was
+not routed, put through the ECO or signed off in this session; the sign-off figures above
+stay those of ``c517296``.

@@ -25,9 +25,17 @@ set north_y [expr {[ord::dbu_to_microns [$core yMax]] - $::env(TOP_NORTH_STRIP_H
 # across a whole strip comes out late. Each gate gets a copy in every other
 # region that holds at least TOP_GATE_SPLIT_MIN of its registers, on the same
 # enables, driving them there.
+# Each side of the channel is cut again halfway to the die's edge: at the
+# rebuild on the second budget set, 28 bin registers within 400 um east of the
+# channel shared the south-east copy with registers 1.1 to 1.7 mm further east,
+# and their leaf groups, hung on that tree, made them the latest port registers.
+# A region with too few registers for a copy joins the nearest copy.
 proc top_region_of {iterm channel_x} {
   lassign [$iterm getAvgXY] found x y
-  return [top_strip_of $iterm]_[expr {[ord::dbu_to_microns $x] < $channel_x ? "west" : "east"}]
+  set x [ord::dbu_to_microns $x]
+  set side [expr {$x < $channel_x ? "west" : "east"}]
+  set part [expr {abs($x - $channel_x) < $channel_x / 2.0 ? "near" : "far"}]
+  return [top_strip_of $iterm]_${side}_$part
 }
 set split 0
 foreach gate [lane_clock_gates] {
@@ -40,8 +48,13 @@ foreach gate [lane_clock_gates] {
       dict lappend far $region $iterm
     }
   }
+  # clock nets to choose from, with the centre of their registers
+  lassign [$inst getLocation] gate_x gate_y
+  set nets [list [list [[$inst findITerm GCLK] getNet] [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y]]]
+  set small {}
   dict for {region iterms} $far {
     if {[llength $iterms] < $::env(TOP_GATE_SPLIT_MIN)} {
+      dict set small $region $iterms
       continue
     }
     set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_$region]
@@ -55,7 +68,18 @@ foreach gate [lane_clock_gates] {
     top_move_iterms $iterms $copy_net
     $copy setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $copy setPlacementStatus PLACED
+    lappend nets [list $copy_net $x $y]
     incr split
+  }
+  dict for {region iterms} $small {
+    lassign [top_iterm_centre $iterms] x y
+    set best [lindex [lsort -real -index 0 [lmap item $nets {
+      lassign $item net nx ny
+      list [expr {abs($nx - $x) + abs($ny - $y)}] $net
+    }]] 0 1]
+    if {$best ne [[$inst findITerm GCLK] getNet]} {
+      top_move_iterms $iterms $best
+    }
   }
 }
 utl::info FLW 979 "$split copies of clock gates in the regions of their registers"
