@@ -539,7 +539,9 @@ all four contexts.
        1,304 port registers over, latest ``u_bins.lane_bin_data[474]`` at 4.408 ns against
        a mean of 3.387 ns: bin registers on the clock script's leaf buffers and on the bin
        gates' deep trees come in late, while the other port registers sit at the earlier
-       target set by the second set's lane (3.640 ns)
+       target set by the second set's lane (3.640 ns). A change to the gate copies
+       (commit ``530fe28``) brings every register within 0.38 ns of the mean at the tree
+       step, on placement estimates; it is not yet routed or signed off
    * - antennas inside the lane, stricter deck
      - outside sign-off: the stricter antenna deck of the sign-off tool's notes finds three
        gates inside the lane over a ratio of 220 (263.9 at most), from the lane's own

@@ -27,7 +27,9 @@ contexts. The top's whole sign-off run passes setup, hold, DRC, LVS, routing, an
 IR and the rest, and fails only on port-register skew (1.021 ns at slow, 0.649 ns at
 typical, limit 0.5 ns); routing, antenna and DRC failed in that run only on pending rows
 that nothing failed under any more, which were removed. The miss stands under its rows of
-`signoff/pending` (figures in `runs/signoff.csv`). `make signoff` has not been run from a
+`signoff/pending` (figures in `runs/signoff.csv`). A change to the top's clock-gate copies
+(530fe28) removes the late registers at the tree step but has not been routed or signed
+off, so `make` rebuilds the top from its clock tree. `make signoff` has not been run from a
 clean checkout on this set.
 
 | target | limit | measured | commit, run | status |
@@ -48,7 +50,7 @@ clean checkout on this set.
 | lane DRC, LVS, antennas | clean | 0, clean, 0 | 5480195, lane sign-off | met |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks passed; clocks open (port skew); routing, antenna and DRC failed only on stale pending rows (removed; an `--only antenna,routing,clocks` run afterwards) | c517296, `signoff run signoff/cte_top.toml -j 8 --record` (`runs/cte_top_route.rst`) | open: port skew |
 | top DRC, LVS, antennas | clean | DRC clean (862 rules of the kit deck), LVS clean, antenna 0 nets; the stricter antenna deck finds no gate over 220 at a lane's pin edge, and 3 gates inside the lane (263.9 at most) from the lane's own wiring (`runs/checks.rst`) | c517296, top sign-off | met in sign-off; 3 lane gates open in the stricter deck |
-| top clocks | port registers within 0.5 ns of the mean, clock-pin slew at most 150 ps | 1.021 ns slow, 0.649 ns typical (94 and 67 of 1,304 registers over, u_bins.lane_bin_data on leaf buffers of the clock script and deep bin-gate trees); 0.539 ns in a trial on the first set | c517296, top sign-off | open: port skew |
+| top clocks | port registers within 0.5 ns of the mean, clock-pin slew at most 150 ps | 1.021 ns slow, 0.649 ns typical (94 and 67 of 1,304 registers over, all u_bins.lane_bin_data, far from their gate copy); 0.539 ns in a trial on the first set. The gate copies of 530fe28 bring every register within 0.38 ns of the mean at the tree step, on placement estimates; not yet routed or signed off | c517296, top sign-off; 530fe28 tree step (`runs/cte_top_route.rst`) | open: port skew |
 | lane cells | about 15,000 | 19,443 logic cells at 8 CORDIC iterations (no value in 8 to 14 comes nearer) | 311d7cb, `runs/cells_cte_lane.rst` | over the estimate |
 | top's own cells | about 15,000 | 15,692 logic cells at first synthesis (area script); 10,400 on the frozen netlist (speed script) | 311d7cb and 900ecf4, `runs/cells_cte_top.rst` | met |
 | coverage | 90% lines and branches | lane 100% / 100%, top 100% / 99.4% | acd0262, `signoff --only coverage` | met |
