@@ -23,16 +23,16 @@ cte_top,bench_idle_end_ns,33645
 cte_top,bench_idle_start_ns,3645
 cte_top,bench_load_end_ns,46725
 cte_top,bench_load_start_ns,10885
-cte_top,cell_area_um2,657510
+cte_top,cell_area_um2,652035
 cte_top,core_area_um2,1.01053e+07
 cte_top,die_area_um2,1.02066e+07
-cte_top,excepted_endpoints,4240
+cte_top,excepted_endpoints,4228
 cte_top,exceptions,16
-cte_top,hold_slack_ns,0.05509
+cte_top,hold_slack_ns,0.004107
 cte_top,max_delays_ns,10
 cte_top,period_ns,10
-cte_top,power_mw,353.554
-cte_top,setup_slack_ns,0.151053
+cte_top,power_mw,353.099
+cte_top,setup_slack_ns,0.112188
 cte_top,synth_cells,11523
-cte_top,timed_endpoints,27354
-cte_top,wire_length_um,5.9925e+06
+cte_top,timed_endpoints,27362
+cte_top,wire_length_um,5.99038e+06
