@@ -148,11 +148,11 @@ with the core, from ``rst_n`` or a reset that covers it, because the block count
 boundaries from the start of a run and has no frame marker. ``rst_n`` must then also be
 long enough for both FFTs.
 
-The clock is 4.628 ns late at the latest sink (the top's ``u_bins.lane_bin_data[474]``)
-and at most 3.896 ns at the lanes' flops and SRAMs, at the slow corner with the 5% late
-derate, against the specification's 5.1 ns from the pin (fast corner 2.005 ns). These
-figures come from flat timing of both levels with their extracted parasitics, in the run
-record *Flat timing across both levels*, section Final views on the second budget set.
+The clock is 3.896 ns late at the latest sink (``u_lane1/u_read.capture_data[118]``), and
+at most 3.873 ns at the top's own flops, at the slow corner with the 5% late derate, against
+the specification's 5.1 ns from the pin (fast corner 1.776 ns). These figures come from
+flat timing of both levels with their extracted parasitics, in the run record *Flat timing
+across both levels*, section Final views after the gate copies.
 
 Port budgets
 ------------
@@ -378,26 +378,26 @@ is not counted.
      - idle
      - sustained
    * - standard cells, internal
-     - 4.609
-     - 124.771
+     - 4.779
+     - 124.643
    * - standard cells, switching
-     - 2.329
-     - 80.489
+     - 2.458
+     - 80.245
    * - standard cells, leakage
      - 0.149
-     - 0.148
+     - 0.147
    * - standard cells, all
-     - 7.088
-     - 205.407
+     - 7.385
+     - 205.036
    * - of which clock tree
-     - 5.512
-     - 62.394
+     - 5.810
+     - 62.414
    * - SRAMs (16)
      - 0.061
      - 113.126
    * - total
-     - 7.149
-     - 318.533
+     - 7.446
+     - 318.161
 
 .. list-table:: Power by instance at the slow corner (1.08 V, 125 C), mW
    :header-rows: 1
@@ -413,43 +413,43 @@ is not counted.
      - 0.861
      - 0.602
      - 0.015
-     - 35.970
+     - 35.972
      - 11.795
      - 28.282
    * - ``u_lane1``
      - 0.861
      - 0.602
      - 0.015
-     - 36.012
+     - 36.016
      - 11.795
      - 28.282
    * - ``u_lane2``
      - 0.861
      - 0.602
      - 0.015
-     - 36.066
+     - 36.071
      - 11.795
      - 28.282
    * - ``u_lane3``
      - 0.861
      - 0.602
      - 0.015
-     - 36.104
+     - 36.109
      - 11.795
      - 28.280
    * - top's own logic
-     - 3.646
-     - 3.106
+     - 3.943
+     - 3.403
      - none
-     - 61.256
-     - 15.214
+     - 60.868
+     - 15.234
      - none
    * - all
-     - 7.088
-     - 5.512
+     - 7.385
+     - 5.810
      - 0.061
-     - 205.407
-     - 62.394
+     - 205.036
+     - 62.414
      - 113.126
 
 .. list-table:: Windows of the bench's runs
@@ -471,17 +471,17 @@ is not counted.
      - 3,584
      - 100.0%
 
-Idle standard-cell power is 3.5% of the sustained figure, against the specification's limit
-of 15%. Every figure above was made by ``make power-report`` at commit ``c517296``, on the
+Idle standard-cell power is 3.6% of the sustained figure, against the specification's limit
+of 15%. Every figure above was made by ``make power-report`` at commit ``f0fd13c``, on the
 netlists of these databases and the parasitics extracted beside them:
 
-* ``build/cte_top/eco/6_final.odb`` (md5 ``2fbfaa8c``)
+* ``build/cte_top/eco/6_final.odb`` (md5 ``8c344f05``)
 * ``build/cte_lane/eco/6_final.odb`` (md5 ``9a2f9c21``)
-* ``build/cte_top/eco/6_final.spef`` (md5 ``fd5ccfb1``)
+* ``build/cte_top/eco/6_final.spef`` (md5 ``68dbea5e``)
 * ``build/cte_lane/eco/6_final.spef`` (md5 ``906d1256``)
 
 The idle-power check of the same run, at the typical corner, printed ``IDLE-POWER PASS: idle
-8.532 mW is 3.5% of the workload's 244.249 mW (limit 15%, typical corner, final top and
+8.894 mW is 3.6% of the workload's 243.812 mW (limit 15%, typical corner, final top and
 final lane netlists, parasitics: top, lanes)``.
 
 .. end power-report table

@@ -23,18 +23,18 @@ their slacks from ``runs/budget_table_first_set.csv`` (md5
 After rebudget
 --------------
 
-The after columns were made by ``make budget-table`` at commit ``c517296``. The netlists and
+The after columns were made by ``make budget-table`` at commit ``f0fd13c``. The netlists and
 parasitics were the final views from signoff, with propagated clocks.
 The inputs were:
 
-* ``build/timing/flat/func-slow/lane_pins.csv`` (md5 ``7d8ca024be6ed74b240d6019e9908756``)
-* ``build/timing/flat/func-fast/lane_pins.csv`` (md5 ``911244380a0808ad45f3b06a07cded6b``)
+* ``build/timing/flat/func-slow/lane_pins.csv`` (md5 ``b15602c4bbcec76f3709171d0cc98a42``)
+* ``build/timing/flat/func-fast/lane_pins.csv`` (md5 ``d6f14ada8eb54f16d7ce562318e41d83``)
 * ``build/signoff/cte_lane/layout/final.v`` (md5 ``fea28e7821739c2b077a66757aa497db``)
-* ``build/signoff/cte_top/layout/final.v`` (md5 ``1c20dccb1c133e54952224b7a01e1e77``)
+* ``build/signoff/cte_top/layout/final.v`` (md5 ``e23912af3e4d74b54ec91fd6cd41fcfe``)
 * ``build/signoff/cte_lane/parasitics/fast_1p32V_m40C.spef`` (md5 ``c88971fed2d2bab301a0b39c89990323``)
 * ``build/signoff/cte_lane/parasitics/slow_1p08V_125C.spef`` (md5 ``e0540f33bebf8727cdce7f3a28100ef1``)
-* ``build/signoff/cte_top/parasitics/fast_1p32V_m40C.spef`` (md5 ``e0b7bd2da0fba2b623751eecb7ff62fc``)
-* ``build/signoff/cte_top/parasitics/slow_1p08V_125C.spef`` (md5 ``b9c66ea4990ec9605fbef306a2549d55``)
+* ``build/signoff/cte_top/parasitics/fast_1p32V_m40C.spef`` (md5 ``6b1b50aef6263d69b8e28385d3ac73f1``)
+* ``build/signoff/cte_top/parasitics/slow_1p08V_125C.spef`` (md5 ``bf3565b55cf145f2fe5acd6baabbc36e``)
 * ``constraints/cte_top_func.sdc`` (md5 ``7b4dc186f447782c2513f3dd64ac46a1``)
 * ``constraints/cte_lane_func.sdc`` (md5 ``0abf7d88edeef4382e657ef3361c8c9f``)
 
@@ -74,18 +74,18 @@ Budgets and slacks
      - 0.278
      - 0.738
      - 0.035
-     - 1.635
-     - 0.421
-     - 1.168
-     - 0.571
+     - 1.475
+     - 0.353
+     - 0.971
+     - 0.589
      - 0.577
      - 0.980
      - 0.933
      - 1.227
-     - 0.502
-     - 0.849
-     - 0.839
-     - 1.105
+     - 0.522
+     - 0.866
+     - 0.904
+     - 1.117
    * - ``in_data``
      - input
      - 128
@@ -95,18 +95,18 @@ Budgets and slacks
      - 1.966
      - 2.577
      - 1.857
-     - 3.474
-     - 2.678
-     - 3.189
-     - 2.489
+     - 3.400
+     - 2.491
+     - 2.909
+     - 2.374
      - 0.444
      - 0.686
      - 0.479
      - 0.705
-     - 0.257
-     - 0.440
-     - 0.393
-     - 0.626
+     - 0.248
+     - 0.535
+     - 0.400
+     - 0.646
    * - ``in_ready``
      - output
      - 1
@@ -116,18 +116,18 @@ Budgets and slacks
      - 1.042
      - 0.678
      - 0.943
-     - 2.710
-     - 0.810
-     - 0.504
-     - 0.421
+     - 2.741
+     - 0.634
+     - 0.536
+     - 0.507
      - 0.571
      - 1.124
      - 1.299
      - 1.463
-     - 0.677
-     - 1.255
-     - 1.366
-     - 1.605
+     - 0.703
+     - 1.317
+     - 1.361
+     - 1.554
    * - ``out_valid``
      - output
      - 1
@@ -137,18 +137,18 @@ Budgets and slacks
      - 3.448
      - 0.139
      - 1.166
-     - 2.818
-     - 3.709
-     - 0.662
-     - 1.621
+     - 2.863
+     - 3.699
+     - 0.795
+     - 1.583
      - 1.103
      - 0.496
      - 1.859
      - 1.489
-     - 0.978
-     - 0.497
-     - 1.734
-     - 1.372
+     - 0.970
+     - 0.513
+     - 1.707
+     - 1.421
    * - ``out_data``
      - output
      - 128
@@ -158,18 +158,18 @@ Budgets and slacks
      - 6.774
      - 5.540
      - 6.450
-     - 3.963
-     - 4.807
-     - 4.962
-     - 5.643
+     - 4.767
+     - 5.620
+     - 4.814
+     - 5.763
      - 0.055
      - 0.159
      - 0.162
      - 0.229
-     - 0.527
-     - 0.569
-     - 0.341
-     - 0.440
+     - 0.511
+     - 0.526
+     - 0.348
+     - 0.407
    * - ``out_ready``
      - input
      - 1
@@ -179,18 +179,18 @@ Budgets and slacks
      - 4.179
      - 0.408
      - 1.956
-     - 3.637
-     - 4.632
-     - 0.640
-     - 2.184
+     - 3.638
+     - 4.655
+     - 0.625
+     - 2.109
      - 0.979
      - 0.555
      - 1.839
      - 1.348
-     - 0.955
-     - 0.595
-     - 1.942
-     - 1.475
+     - 0.934
+     - 0.589
+     - 1.950
+     - 1.511
    * - ``bin_valid``
      - input
      - 1
@@ -200,18 +200,18 @@ Budgets and slacks
      - 4.218
      - 0.776
      - 2.098
-     - 3.311
-     - 4.999
-     - 1.206
-     - 2.557
+     - 3.428
+     - 5.008
+     - 1.223
+     - 2.586
      - 1.019
      - 0.505
      - 1.743
      - 1.279
-     - 0.957
-     - 0.355
-     - 1.814
-     - 1.297
+     - 0.897
+     - 0.351
+     - 1.772
+     - 1.277
    * - ``bin_data``
      - input
      - 160
@@ -221,18 +221,18 @@ Budgets and slacks
      - 5.370
      - 5.867
      - 6.062
-     - 5.513
-     - 6.448
-     - 5.562
-     - 5.401
+     - 5.936
+     - 6.476
+     - 6.384
+     - 6.221
      - 0.434
      - 0.583
      - 0.374
      - 0.488
-     - 0.379
-     - 0.207
-     - 0.399
-     - 0.517
+     - 0.283
+     - 0.284
+     - 0.396
+     - 0.476
    * - ``mag_valid``
      - output
      - 1
@@ -242,17 +242,17 @@ Budgets and slacks
      - no path
      - 6.476
      - no path
-     - 4.897
+     - 4.484
      - no path
-     - 6.085
+     - 6.240
      - no path
      - 0.489
      - no path
      - 0.538
      - no path
-     - 0.824
+     - 0.900
      - no path
-     - 0.686
+     - 0.614
      - no path
    * - ``mag_data``
      - output
@@ -263,18 +263,18 @@ Budgets and slacks
      - 7.383
      - 6.617
      - 6.634
-     - 6.690
-     - 6.710
-     - 6.240
-     - 6.850
+     - 6.588
+     - 6.711
+     - 6.319
+     - 6.728
      - 0.098
      - 0.061
      - 0.357
      - 0.210
-     - 0.343
-     - 0.448
-     - 0.312
-     - 0.177
+     - 0.365
+     - 0.440
+     - 0.300
+     - 0.164
    * - ``ctl_start``
      - input
      - 1
@@ -284,18 +284,18 @@ Budgets and slacks
      - 5.186
      - 2.704
      - 1.291
-     - 6.308
-     - 5.290
-     - 4.265
-     - 2.779
+     - 6.188
+     - 5.114
+     - 3.992
+     - 2.587
      - 1.026
      - 0.843
      - 1.653
      - 2.093
-     - 0.456
-     - 0.691
-     - 1.222
-     - 1.657
+     - 0.492
+     - 0.746
+     - 1.320
+     - 1.721
    * - ``ctl_stop``
      - input
      - 1
@@ -305,18 +305,18 @@ Budgets and slacks
      - 5.920
      - 1.489
      - 2.215
-     - 5.393
-     - 6.550
-     - 2.193
-     - 3.123
+     - 5.377
+     - 6.539
+     - 2.460
+     - 3.311
      - 0.995
      - 0.677
      - 2.322
      - 2.076
-     - 0.911
-     - 0.448
-     - 2.120
-     - 1.793
+     - 0.929
+     - 0.453
+     - 1.996
+     - 1.705
    * - ``ctl_frames``
      - input
      - 16
@@ -326,18 +326,18 @@ Budgets and slacks
      - 5.277
      - 0.690
      - 1.404
-     - 4.485
-     - 5.572
-     - 1.811
-     - 2.634
+     - 4.460
+     - 5.513
+     - 1.785
+     - 2.691
      - 0.754
      - 0.314
      - 1.662
      - 1.198
-     - 0.739
-     - 0.250
-     - 1.574
-     - 1.169
+     - 0.700
+     - 0.258
+     - 1.581
+     - 1.157
    * - ``ctl_busy``
      - output
      - 1
@@ -347,18 +347,18 @@ Budgets and slacks
      - 6.774
      - 3.851
      - 4.485
-     - 4.880
-     - 6.384
-     - 3.766
-     - 4.330
+     - 4.714
+     - 6.248
+     - 3.758
+     - 4.237
      - 0.895
      - 0.387
      - 1.686
      - 1.289
-     - 1.187
-     - 0.639
-     - 1.737
-     - 1.416
+     - 1.224
+     - 0.648
+     - 1.739
+     - 1.409
    * - ``ctl_done``
      - output
      - 1
@@ -368,18 +368,18 @@ Budgets and slacks
      - 6.409
      - 3.347
      - 3.916
-     - 4.259
-     - 6.071
-     - 3.039
-     - 3.901
+     - 3.800
+     - 5.949
+     - 2.853
+     - 3.837
      - 1.007
      - 0.541
      - 1.657
      - 1.398
-     - 1.230
-     - 0.737
-     - 1.758
-     - 1.449
+     - 1.336
+     - 0.745
+     - 1.808
+     - 1.442
    * - ``rst_n``
      - input
      - 1
@@ -389,17 +389,17 @@ Budgets and slacks
      - 3.059
      - 5.228
      - 5.791
-     - 1.530
-     - 3.184
-     - 6.021
-     - 6.336
+     - 1.311
+     - 2.560
+     - 5.748
+     - 6.091
      - 1.987
      - 1.640
      - 0.785
      - 0.641
-     - 2.369
-     - 1.718
-     - 0.762
-     - 0.687
+     - 2.545
+     - 2.007
+     - 0.846
+     - 0.767
 
 The same figures are in ``budget_table.csv``.

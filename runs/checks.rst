@@ -354,6 +354,23 @@ budget set and of the top rebuilt on it, with the flow's typical extraction besi
   (limit 15%, typical corner);
 * floorplan: ``check_floorplan: 0 of 18 checks failed``.
 
+Checks after the gate copies
+----------------------------
+
+``make four-state scan-flush idle-power check-floorplan`` (09:45 to 10:04 UTC on
+2026-12-25, work tree at ``a5f67b3``) on the ECO databases of the lane signed off on the
+second budget set (``5480195``) and of the top rebuilt from its clock tree with the gate
+copies of ``530fe28`` (``runs/cte_top_route.rst``), with the flow's typical extraction
+beside each:
+
+* four-state: ``FOUR-STATE PASS: 26 control outputs known after reset`` on the RTL and on
+  the netlists;
+* scan flush: ``SCAN-FLUSH PASS: 4 chains, 761 shift cycles (lane)`` and ``SCAN-FLUSH PASS:
+  21 chains, 1273 shift cycles (top)``; the trace found 2,658 lane and 15,445 top flops;
+* idle power: ``IDLE-POWER PASS: idle 8.894 mW is 3.6% of the workload's 243.812 mW``
+  (limit 15%, typical corner);
+* floorplan: ``check_floorplan: 0 of 18 checks failed``.
+
 Stricter antenna deck on the second budget set
 ----------------------------------------------
 

@@ -703,3 +703,82 @@ FLW-0988: north strip 3.297 to 3.929 ns, south strip 3.552 to 3.850 ns (before: 
 ns (the same). Global route: no overflow on any layer, antenna repair to 0. The change was
 not routed, put through the ECO or signed off in this session; the sign-off figures above
 stay those of ``c517296``.
+
+Rebuild on the gate copies: routed, through the ECO and signed off
+-----------------------------------------------------------------
+
+``make top-eco`` in the work tree at ``a5f67b3`` (08:05 to 09:00 UTC on 2026-12-25) rebuilt
+the top from its clock tree on the second set's lane (``5480195``), with the gate copies of
+``530fe28``. A clean clone of ``a5f67b3`` built the same ECO database from synthesis (DEF
+md5 ``be3d821f``, netlist ``81417b13``, both equal to the work tree's); that clone's run was
+stopped after its ECO, since its ``record`` check would read the old figures.
+
+.. list-table:: Rebuild on the gate copies
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - clock tree
+     - FLW-0984: lane clock pins 1.751 to 1.845 ns, the top's flops at 3.641 ns; FLW-0987:
+       28 clock pins to leaf groups, 1 climb; FLW-0988: lane pins 1.761 to 1.985 ns, north
+       strip 3.297 to 3.929 ns, south strip 3.552 to 3.850 ns at slow
+   * - global route
+     - no overflow; antenna repair to 0
+   * - detailed route
+     - 0 violations, 1 Metal2 notch filled
+   * - ECO
+     - 32 detours buffered; round 1 (extracted) setup -0.135 / hold -0.221 ns; repair 551
+       slew misses, 305 buffers in 606 nets, 137 resized, 225 hold buffers (244 endpoints);
+       round 2 and final +0.090 / +0.017 ns; no antenna violation left
+
+``signoff run signoff/cte_top.toml -j 8 --record`` on this database (09:06 to 09:57 UTC)::
+
+   PASS  slack        39 of 39 items passed, 363 s
+   PASS  routing      6 of 6 items passed, 370 s
+   PASS  ir           2 of 2 items passed, 460 s
+   FAIL  clocks       16 of 18 items passed, 551 s
+           fail pending/port_skew/func/slow_1p08V_125C/clk: nothing fails under the pending row ...: remove the row
+           fail pending/port_skew/func/typ_1p20V_25C/clk: nothing fails under the pending row ...: remove the row
+   PASS  lvs          10 of 10 items passed, 576 s
+   PASS  drc          3 of 3 items passed, 2746 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF FAIL cte_top (not signed off): 29 passed; failed: clocks; not applicable: frozen, rebuilt, faults, record
+
+Both port-skew rows were removed, which left ``signoff/pending`` empty, and
+``signoff run signoff/cte_top.toml --only clocks -j 4`` (own ``--out``) on the same database
+gave ``PASS clocks 16 of 16 items passed``:
+
+.. list-table:: Port-register skew of clk, limit 0.5 ns (func; shift has 1.2 ns)
+   :header-rows: 1
+
+   * - corner
+     - c517296 (before)
+     - gate copies
+     - farthest register from the mean
+   * - slow
+     - 1.021 ns, 94 of 1,304 over
+     - 0.235 ns, 0 over
+     - ``u_bins.lane_bin_data[275]`` at 3.250 ns, mean 3.484 ns
+   * - typical
+     - 0.649 ns, 67 over
+     - 0.140 ns, 0 over
+     - ``u_column.col_data[31]`` at 2.359 ns, mean 2.219 ns
+   * - fast
+     - under 0.5 ns
+     - 0.099 ns, 0 over
+     - ``u_column.col_data[31]`` at 1.613 ns, mean 1.514 ns
+
+pclk's port skew is 0.330 ns at slow (limit 0.6 ns), clock-pin slew 92.9 ps (limit 150).
+
+* Setup +0.112 ns (func, slow), hold +0.004 ns (func and shift, fast); every mode and corner
+  met. IR 0.240% (2.9 mV); power on the workload 353.1 mW; cell area 652,035 um2; DRC 0
+  (kit deck), LVS clean, antenna 0 nets, router 0 violations.
+* The hold margin is thin at three top input ports: ``bin_data[626]`` +0.004 ns,
+  ``[615]`` +0.026 ns and ``[620]`` +0.045 ns into ``u_bins.lane_bin_data`` at fast
+  (``hold.rpt`` of func, fast). The path is the port, one ``sg13g2_buf_2`` (0.091 ns) and
+  the register, timed against the top's input budget of ``bin_data`` (minimum 0.0 ns from
+  the budget's reference, ``u_column.spare_data[310]`` at 1.439 ns, early-derated). The
+  capturing register hangs on the far south-east bin gate copy at 1.598 ns (late-derated),
+  with 0.05 ns of uncertainty and a hold time of -0.109 ns. The ECO's repair held
+  +0.017 ns on its own extraction; sign-off's reads 13 ps less. Met, with no margin beyond
+  the limit; listed as a weakness.

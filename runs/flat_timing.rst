@@ -576,10 +576,57 @@ on the first set; the lanes' registers reach 3.634 to 3.896 ns at the latest. Th
 table, before and after the rebudget, is ``runs/budget_table.rst``; the summary of the worst
 paths per context and instance is ``runs/flat_summary.rst`` (``make flat-summary``).
 
+Final views after the gate copies
+---------------------------------
+
+``make four-state scan-flush idle-power flat-timing budget-table clock-insertion
+check-floorplan`` in the work tree (09:45 to 10:04 UTC on 2026-12-25; ``a5f67b3``, and
+``f0fd13c`` from the budget table on, which changed only records), on
+the final views from sign-off of the same lane (``5480195``) and of the top rebuilt from its
+clock tree with the gate copies of ``530fe28`` (``runs/cte_top_route.rst``, Rebuild on the
+gate copies).
+All four contexts pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - context
+     - setup worst (ns)
+     - hold worst (ns)
+     - failing endpoints
+   * - func/slow
+     - +0.112
+     - +0.091
+     - 0
+   * - func/fast
+     - +3.226
+     - +0.004
+     - 0
+   * - shift/slow
+     - +1.895
+     - +0.091
+     - 0
+   * - shift/fast
+     - +6.571
+     - +0.004
+     - 0
+
+The worst setup path at func/slow is ``apb_paddr[11]`` to ``u_apb.prdata[1]`` (``pclk``,
++0.112 ns); the worst through a lane is ``col_ready`` to the south-west spare clock gate's
+near copy (+0.127 ns). The worst hold at fast, +0.004 ns, is the top's own input
+``bin_data[626]`` into ``u_bins.lane_bin_data[626]``, the same path and figure as in the
+top's sign-off; hold across a lane's pins is at least +0.164 ns (``u_lane3``
+``mag_data[69]``, ``runs/flat_summary.rst``). Clock insertion passes in all
+four contexts: the latest sink is now in a lane, ``u_lane1/u_read.capture_data[118]`` at
+3.896 ns (func/slow, derated, limit 5.1 ns); the top's registers reach 3.873 ns at the
+latest, against 4.628 ns for ``u_bins.lane_bin_data[474]`` before the gate copies. The
+budget table's after columns (``runs/budget_table.rst``) and the summary
+(``runs/flat_summary.rst``) are from this run.
+
 Not done
 --------
 
 The sections from Placed estimates on were made on placed databases, before any final
 view existed; the sections from Final views on hold the figures from final views. The
-last section is the one flat timing of the second budget set; the budgets were set once
+last two sections are flat timing of the second budget set (before and after the gate copies); the budgets were set once
 and not again.

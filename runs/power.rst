@@ -156,3 +156,17 @@ total 7.149 and 318.533 mW; each lane 35.97 to 36.10 mW of standard cells sustai
 top's own logic 61.256 mW. ``POWER-REPORT PASS: idle standard cells 7.088 mW are 3.5% of the
 sustained 205.407 mW (limit 15%, slow corner (1.08 V, 125 C))``. The sections above hold the
 first set's run.
+
+After the gate copies
+---------------------
+
+``make power-report`` ran again in the work tree at ``f0fd13c`` (10:05 to 10:12 UTC on
+2026-12-25) on the ECO databases of the lane (``5480195``) and of the top rebuilt from its
+clock tree with the gate copies of ``530fe28``, and rewrote the integration notes' Power
+section. At the slow corner: standard cells 7.385 mW idle and 205.036 mW sustained (clock
+tree 5.810 and 62.414 mW), SRAMs 0.061 and 113.126 mW, total 7.446 and 318.161 mW; each
+lane 35.97 to 36.11 mW of standard cells sustained, the top's own logic 60.868 mW.
+``POWER-REPORT PASS: idle standard cells 7.385 mW are 3.6% of the sustained 205.036 mW
+(limit 15%, slow corner (1.08 V, 125 C))``. The idle figure rose by 0.3 mW, all of it in the
+clock tree (5.512 to 5.810 mW); the tree step made 57 gate copies against 50, and the rise
+was not traced further. The sections above hold the earlier runs.

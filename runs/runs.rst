@@ -272,3 +272,16 @@ table give the tool's own lines, the diagnosis and what followed.
      - 0
      - 0
      - 657,510
+   * - top
+     - rebuilt from its clock tree with the gate copies of 530fe28; whole sign-off, then
+       ``--only clocks`` with the port-skew rows removed (``cte_top_route.rst``, Rebuild
+       on the gate copies)
+     - a5f67b3 (figures committed as f0fd13c)
+     - sign-off, FAIL only on the two stale port-skew rows; ``--only clocks`` PASS (port
+       skew 0.235 ns)
+     - +0.112
+     - 0
+     - +0.004
+     - 0
+     - 0
+     - 652,035
