@@ -404,3 +404,12 @@ not looked into. No gate at a lane's pin edge is over 220 any more
 (before: 10 polygons over 220 on the ``4322c94`` top, most near the pin edges). The three
 lane gates stay open; a stronger repair inside the lane (a jumper or a larger diode) was
 not tried.
+
+Stricter antenna deck after the gate copies
+-------------------------------------------
+
+The same edited deck on the top's ECO GDS rebuilt with the gate copies (10:06 to 10:23 UTC
+on 2026-12-25, KLayout, outside the repository; the lane's GDS is unchanged since
+``5480195``): 22 gate polygons over 200 (26 before), 6 over 220, all six the lane's own
+three gates at 263.9, 233.1 and 224.5, as in the lane's GDS alone. No gate at a lane's pin
+edge and no gate of the top's own logic is over 220. The three lane gates stay open.
