@@ -522,11 +522,9 @@ Hand-off views
 Open items
 ----------
 
-The block is not signed off, while the lane passes its sign-off. The item below stands in
-the project's list of pending sign-off items, with its figure from the top's sign-off of
-the rebuild on the second budget set (commit ``c517296``), where setup and hold are met at
-every corner and mode, DRC, LVS, routing, antennas and IR pass, and flat timing passes in
-all four contexts.
+The block is signed off: both levels give SIGNOFF PASS in their release runs (commit
+``f0fd13c``, run record *Release runs*), with no pending sign-off item, and flat timing
+passes in all four contexts. What stays open outside sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -534,21 +532,15 @@ all four contexts.
 
    * - item
      - figure
-   * - top port-register skew
-     - 1.021 ns from the mean at slow and 0.649 ns at typical (limit 0.5 ns), 94 and 67 of
-       1,304 port registers over, latest ``u_bins.lane_bin_data[474]`` at 4.408 ns against
-       a mean of 3.387 ns: bin registers on the clock script's leaf buffers and on the bin
-       gates' deep trees come in late, while the other port registers sit at the earlier
-       target set by the second set's lane (3.640 ns). A change to the gate copies
-       (commit ``530fe28``) brings every register within 0.38 ns of the mean at the tree
-       step, on placement estimates; it is not yet routed or signed off
    * - antennas inside the lane, stricter deck
-     - outside sign-off: the stricter antenna deck of the sign-off tool's notes finds three
-       gates inside the lane over a ratio of 220 (263.9 at most), from the lane's own
-       wiring, in the lane's GDS alone as in the top's; none at a pin edge
-   * - ``make signoff`` from a clean checkout
-     - not yet run on the second budget set; its steps were run one by one in the work
-       tree
-
-Until these close, every timing figure above is that of the current final databases and
-may change with the fixes.
+     - the stricter antenna deck of the sign-off tool's notes finds three gates inside the
+       lane over a ratio of 220 (263.9 at most), from the lane's own wiring, in the lane's
+       GDS alone as in the top's; none at a pin edge, none in the top's logic
+   * - fill and density
+     - no metal or active fill is drawn in either level, and sign-off notes that density was
+       not checked; the chip's fill step must cover the block and check density
+   * - hold at three top inputs
+     - ``bin_data[626]``, ``[615]`` and ``[620]`` into ``u_bins`` meet hold by +0.004,
+       +0.026 and +0.045 ns at the fast corner against the budget of ``bin_data`` (at least
+       0.0 ns after the reference register); a driver that meets that budget exactly leaves
+       no margin

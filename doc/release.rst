@@ -5,11 +5,14 @@ Fennimore-CTE is the range-Doppler corner-turn engine of an in-cabin radar proce
 IHP SG13G2 at 100 MHz: four copies of the hardened lane ``cte_lane`` inside the top
 ``cte_top``, with 16 two-port SRAMs. Release 1.0 is the whole implementation repository,
 from which both levels are built to GDS with the installed tools. This note describes the
-repository at commit ``c517296`` (the second budget set), and every figure below names the commit and the run that
-made it.
+repository whose design, constraint and flow files are those of commit ``f0fd13c`` (the
+second budget set, with the top's clock-gate copies of ``530fe28``); later commits change
+only records and documents. Every figure below names the commit and the run that made it.
 
-The design is not signed off. The lane passes its sign-off, and the open items of the top
-and of flat timing are listed at the end.
+Both levels are signed off: ``signoff run signoff/NAME.toml --release`` gives SIGNOFF PASS
+for ``cte_lane`` and ``cte_top`` (run record *Release runs*), with no pending item. Flat
+timing across both levels passes in all four contexts. What stays open outside sign-off
+is listed at the end.
 
 Contents
 --------
@@ -114,21 +117,22 @@ Figures
      - commit, run
    * - lane sign-off
      - SIGNOFF PASS
-     - SIGNOFF PASS on the second budget set
-     - ``5480195``, lane sign-off
+     - SIGNOFF PASS, release run, 30 checks
+     - ``f0fd13c``, ``signoff run signoff/cte_lane.toml --release`` (lane database of
+       ``5480195``)
    * - top sign-off
      - SIGNOFF PASS
-     - SIGNOFF FAIL: clocks open (port skew); setup, hold, DRC, LVS, routing, antennas
-       and IR met
-     - ``c517296``, top sign-off on its ECO database
+     - SIGNOFF PASS, release run, 31 checks; setup +0.112 ns, hold +0.004 ns, port skew
+       0.235 ns (clk, slow), DRC, LVS, routing, antennas and IR met
+     - ``f0fd13c``, ``signoff run signoff/cte_top.toml --release``
    * - flat timing, four contexts
      - slack of at least 0
-     - pass in all four contexts; ``func`` slow setup +0.151 ns, fast hold +0.055 ns
-     - ``c517296``, ``make flat-timing``
+     - pass in all four contexts; ``func`` slow setup +0.112 ns, fast hold +0.004 ns
+     - ``f0fd13c``, ``make flat-timing``
    * - clock insertion
      - 5.1 ns
-     - 4.628 ns
-     - ``c517296``, ``make clock-insertion``
+     - 3.896 ns
+     - ``f0fd13c``, ``make clock-insertion``
    * - sustained rate
      - 512 cycles a cube
      - 512
@@ -139,12 +143,12 @@ Figures
      - ``0820c82``, bench ``+test=workload``
    * - idle standard-cell power
      - 15% of sustained
-     - 3.5% at slow (7.088 of 205.407 mW), 3.5% at typical
-     - ``c517296``, ``make power-report`` and ``make idle-power``
+     - 3.6% at slow (7.385 of 205.036 mW), 3.6% at typical
+     - ``f0fd13c``, ``make power-report`` and ``make idle-power``
    * - static IR drop
      - 1.5% a level
-     - top 0.250%, lane 0.057%
-     - ``c517296`` top sign-off, ``5480195`` lane sign-off
+     - top 0.240%, lane 0.057%
+     - ``f0fd13c`` top release run, ``5480195`` lane sign-off
    * - outlines
      - top 1.3:1, lane at most 2:1
      - top 3642.72 x 2801.92 um (1.300:1), lane 1701.12 x 1065.96 um (1.60:1)
@@ -153,11 +157,14 @@ Figures
 Open items
 ----------
 
-* Top port-register skew, 1.021 ns from the mean at slow and 0.649 ns at typical against
-  0.5 ns; it stands in the list of pending sign-off items with the run that measured it.
-* Outside sign-off, the stricter antenna deck finds three gates inside the lane over a
-  ratio of 220, from the lane's own wiring.
-* ``make signoff`` has not been run from a clean checkout on the second budget set.
-  ``make handoff`` ran on its databases in the work tree (``runs/handoff.rst``, section
-  Second budget set), not from a clean build.
-* Release 1.0 itself (``signoff run --release`` on both levels) has not been made.
+No sign-off item is pending. Outside sign-off:
+
+* The stricter antenna deck of the sign-off tool's notes finds three gates inside the lane
+  over a ratio of 220 (263.9 at most), from the lane's own wiring; sign-off's antenna
+  check passes them. No gate at a lane's pin edge or in the top's logic is over 220.
+* Neither level carries metal or active fill, and sign-off notes that density was not
+  checked: fill and its density check are left to the chip.
+* Hold at three top inputs (``bin_data[626]``, ``[615]``, ``[620]`` into ``u_bins``) is met
+  by 4 to 45 ps at the fast corner, with no margin beyond the limit.
+* The lane's pin-buffer rule in its ECO (a span of 50 um, a slack of 1.2 ns) was judged on
+  one lane build.

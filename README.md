@@ -19,44 +19,53 @@ these in a 2 x 2 array with 50 um channels and strips of top logic north and sou
 ## Targets and results
 
 Every figure names the commit whose files made it and the run or record it comes
-from; figures from placement or an interim abstract are estimates. The design is
-**not signed off**. The lane's budgets were set once more from flat timing of the first
-set (`runs/rebudget.rst`), and both levels were rebuilt on that second set: the lane's
-whole sign-off gives SIGNOFF PASS, and flat timing across both levels passes in all four
-contexts. The top's whole sign-off run passes setup, hold, DRC, LVS, routing, antennas,
-IR and the rest, and fails only on port-register skew (1.021 ns at slow, 0.649 ns at
-typical, limit 0.5 ns); routing, antenna and DRC failed in that run only on pending rows
-that nothing failed under any more, which were removed. The miss stands under its rows of
-`signoff/pending` (figures in `runs/signoff.csv`). A change to the top's clock-gate copies
-(530fe28) removes the late registers at the tree step but has not been routed or signed
-off, so `make` rebuilds the top from its clock tree. `make signoff` has not been run from a
-clean checkout on this set.
+from; figures from placement or an interim abstract are estimates. Both levels give
+**SIGNOFF PASS** in their release runs (`signoff run signoff/NAME.toml --release`,
+`runs/release.rst`), on the lane's budgets as set once more from flat timing of the first
+set (`runs/rebudget.rst`), and flat timing across both levels passes in all four contexts.
+`signoff/pending` is empty. Open outside sign-off: three gates inside the lane over a
+ratio of 220 in the stricter antenna deck, metal and active fill (sign-off notes that
+density was not checked), and a hold margin of 4 ps at one top input; see Open items below.
+`make signoff` from a clean checkout of f0fd13c is recorded in `runs/make_signoff.rst`.
 
 | target | limit | measured | commit, run | status |
 |---|---|---|---|---|
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (die-area goal included), second budget set | 5480195, lane rebuilt from synthesis, `signoff run signoff/cte_lane.toml -j 4 --record` (`runs/lane_route.rst`, Rebuild on the second budget set) | met at the lane |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, release run: 30 checks passed (die-area goal and record included), second budget set | 5480195 database, `signoff run signoff/cte_lane.toml --release` at f0fd13c (`runs/release.rst`); first whole run 5480195 (`runs/lane_route.rst`) | met |
 | core clock, lane, slow corner with OCV | 10 ns, slack >= 0 | setup +0.064 ns, hold +0.042 ns (second set; +0.233 / +0.063 ns on the first) | 5480195, same run | met at the lane |
 | lane budgets | set once more from flat timing, one set for four instances | second set: each port group moved once (`runs/rebudget.rst`, design plan section Port budgets) | 5014210 from flat timing at afe51e7 | done |
-| core clock, top | 10 ns, slack >= 0 | setup +0.151 ns (func, slow), hold +0.055 ns (fast); every mode and corner met | c517296, top sign-off of the rebuild on the second set (`runs/cte_top_route.rst`) | met |
-| flat timing, four contexts | slack >= 0 | func/slow setup +0.151 ns, hold +0.055 ns (fast); shift/slow +2.253 ns, shift/fast +6.870 ns; before and after per port and instance in `runs/budget_table.rst` | c517296 top, 5480195 lane, final views from sign-off (`runs/flat_timing.rst`) | met on the second budget set |
+| core clock, top | 10 ns, slack >= 0 | setup +0.112 ns (func, slow), hold +0.004 ns (fast, at the top's input `bin_data[626]`); every mode and corner met | top database of the gate copies (530fe28), release run at f0fd13c (`runs/release.rst`, `runs/cte_top_route.rst`) | met; hold margin thin |
+| flat timing, four contexts | slack >= 0 | func/slow setup +0.112 ns, hold +0.004 ns (fast); shift/slow +1.895 ns, shift/fast +6.571 ns; across the lanes' pins hold at least +0.164 ns; before and after per port and instance in `runs/budget_table.rst` | f0fd13c, final views from sign-off (`runs/flat_timing.rst`, Final views after the gate copies) | met on the second budget set |
 | sustained rate | 512 cycles a cube | 512 | 0820c82, bench `+test=workload` through `signoff --only bench` | met |
 | column-read latency | at most 7 cycles | 4 | 0820c82, same run | met |
-| clock insertion, pin to any flop or SRAM, derated | 5.1 ns | 4.628 ns latest (the top's u_bins.lane_bin_data[474]), slow corner, both levels flat | c517296 top, 5480195 lane, `make clock-insertion` (`runs/flat_timing.rst`) | met |
-| idle standard-cell power | at most 15% of sustained | 3.5% (8.532 of 244.249 mW, typical corner); 3.5% at slow (7.088 of 205.407 mW) by `make power-report` (`runs/power.rst`) | c517296 top, 5480195 lane, `make idle-power` (`runs/checks.rst`) | met |
+| clock insertion, pin to any flop or SRAM, derated | 5.1 ns | 3.896 ns latest (u_lane1/u_read.capture_data[118]); the top's flops 3.873 ns at most; slow corner, both levels flat | f0fd13c, `make clock-insertion` (`runs/flat_timing.rst`) | met |
+| idle standard-cell power | at most 15% of sustained | 3.6% (8.894 of 243.812 mW, typical corner); 3.6% at slow (7.385 of 205.036 mW) by `make power-report` (`runs/power.rst`) | f0fd13c databases, `make idle-power` (`runs/checks.rst`) | met |
 | lane outline | at most 2:1, 53% starting utilization | 1701.12 x 1065.96 um die (1,813,326 um2), 1.60:1, 52.5%, now fixed in `flow/cte_lane/config.mk` | 900ecf4 RTL, e270551 flow, `scripts/check_floorplan.tcl`; die-area goal of the limits passed at e270551 | met, frozen |
 | top outline | 1.3:1, channels at most 50 um | 3642.72 x 2801.92 um die (10,206,610 um2), 1.300:1, channels 49.92 and 50.00 um, strips 360 um north and 260 um south | 4c99e18, `scripts/check_floorplan.tcl` on the placed top (`runs/cte_top_place.rst`) | met, frozen |
 | strip routing | no overflow | 0 on every layer at global route, north strip 360 um; detailed route 0 violations | ce5b3ec to f55e862, top global and detailed route (`runs/cte_top_route.rst`) | met |
-| static IR drop | 1.5% a level | lane 0.057% (VDD), 0.040% (VSS); top 0.250% (3.0 mV, VSS), worst rail | 5480195 lane sign-off; c517296 top sign-off | met |
+| static IR drop | 1.5% a level | lane 0.057% (VDD), 0.040% (VSS); top 0.240% (2.9 mV), worst rail | 5480195 lane sign-off; top release run at f0fd13c | met |
 | lane DRC, LVS, antennas | clean | 0, clean, 0 | 5480195, lane sign-off | met |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks passed; clocks open (port skew); routing, antenna and DRC failed only on stale pending rows (removed; an `--only antenna,routing,clocks` run afterwards) | c517296, `signoff run signoff/cte_top.toml -j 8 --record` (`runs/cte_top_route.rst`) | open: port skew |
-| top DRC, LVS, antennas | clean | DRC clean (862 rules of the kit deck), LVS clean, antenna 0 nets; the stricter antenna deck finds no gate over 220 at a lane's pin edge, and 3 gates inside the lane (263.9 at most) from the lane's own wiring (`runs/checks.rst`) | c517296, top sign-off | met in sign-off; 3 lane gates open in the stricter deck |
-| top clocks | port registers within 0.5 ns of the mean, clock-pin slew at most 150 ps | 1.021 ns slow, 0.649 ns typical (94 and 67 of 1,304 registers over, all u_bins.lane_bin_data, far from their gate copy); 0.539 ns in a trial on the first set. The gate copies of 530fe28 bring every register within 0.38 ns of the mean at the tree step, on placement estimates; not yet routed or signed off | c517296, top sign-off; 530fe28 tree step (`runs/cte_top_route.rst`) | open: port skew |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, release run: 31 checks passed; the whole run before it passed every check but the two stale port-skew rows, which were removed | top database of the gate copies, `signoff run signoff/cte_top.toml --release` at f0fd13c (`runs/release.rst`) | met |
+| top DRC, LVS, antennas | clean | DRC clean (kit deck with its extra rules in the whole run, 2,746 s), LVS clean, antenna 0 nets; density not checked by sign-off and no fill drawn; the stricter antenna deck finds no gate over 220 at a lane's pin edge or in the top's logic, and 3 gates inside the lane (263.9 at most) from the lane's own wiring (`runs/checks.rst`) | top database of the gate copies, sign-off runs at a5f67b3 and f0fd13c | met in sign-off; 3 lane gates and fill open outside it |
+| top clocks | port registers within 0.5 ns of the mean, clock-pin slew at most 150 ps | clk port skew 0.235 ns slow, 0.140 ns typical, 0.099 ns fast (0 of 1,304 over); pclk 0.330 ns (limit 0.6); slew 92.9 ps; 1.021 ns before the gate copies (c517296) | 530fe28 flow, top sign-off (`runs/cte_top_route.rst`, Rebuild on the gate copies) | met |
 | lane cells | about 15,000 | 19,443 logic cells at 8 CORDIC iterations (no value in 8 to 14 comes nearer) | 311d7cb, `runs/cells_cte_lane.rst` | over the estimate |
 | top's own cells | about 15,000 | 15,692 logic cells at first synthesis (area script); 10,400 on the frozen netlist (speed script) | 311d7cb and 900ecf4, `runs/cells_cte_top.rst` | met |
 | coverage | 90% lines and branches | lane 100% / 100%, top 100% / 99.4% | acd0262, `signoff --only coverage` | met |
 | mutants | 85% all, 70% control | lane 100% / 85%, top 93.3% / 100% | a22019d, `runs/mutants.rst` | met |
 
-Open items with their figures stand in `signoff/pending`.
+### Open items
+
+`signoff/pending` is empty. Outside sign-off, these stay open:
+
+- Three gates inside the lane over an antenna ratio of 220 (263.9, 233.1, 224.5) in the
+  stricter antenna deck of the sign-off tool's notes, from the lane's own wiring; sign-off's
+  antenna check passes them (`runs/checks.rst`).
+- No metal or active fill is drawn, and sign-off notes that density was not checked: fill
+  and its density check are left to the chip (`runs/release.rst`).
+- Hold at the top's inputs `bin_data[626]`, `[615]` and `[620]` into `u_bins` is met by
+  +0.004, +0.026 and +0.045 ns at fast: met, with no margin beyond the limit
+  (`runs/cte_top_route.rst`).
+- The lane's pin-buffer rule (a span of 50 um and a slack of 1.2 ns) was judged on one lane
+  build.
 
 ## RTL freeze
 
