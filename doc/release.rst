@@ -11,7 +11,9 @@ only records and documents. Every figure below names the commit and the run that
 
 Both levels are signed off: ``signoff run signoff/NAME.toml --release`` gives SIGNOFF PASS
 for ``cte_lane`` and ``cte_top`` (run record *Release runs*), with no pending item. Flat
-timing across both levels passes in all four contexts. What stays open outside sign-off
+timing across both levels passes in all four contexts. ``make signoff`` from a clean
+checkout of ``f0fd13c`` passes every step, and ``make handoff`` built every view from that
+clean build (run records *make signoff from a clean checkout* and *Hand-off views*). What stays open outside sign-off
 is listed at the end.
 
 Contents

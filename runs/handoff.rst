@@ -149,7 +149,7 @@ Not done
   again, and the top's Liberty was not compared with flat timing.
 - The flat timing reports are older than this commit. Flat timing itself still fails in
   three contexts (Flat timing summary, section Contexts).
-- The design is not signed off, so these are views of the best routed databases.
+- At that time the design was not signed off, so these were views of the best routed databases.
 
 Second budget set
 -----------------
@@ -169,3 +169,22 @@ Manifest excerpt (file, bytes, md5, stage, database md5, commit)::
    cte_top/cte_top.gds, 75692030 bytes, md5 73b79909d1c9fc03eff7570d78c71c7d, 6_final (eco), database md5 2fbfaa8c2c1efc9fb612e745fc8eecc4, c517296-dirty
    cte_top/cte_top_slow.lib, 1388667 bytes, md5 e0e454d6843aaa9ee75c68e5b9f19c6f, 6_final (eco), database md5 2fbfaa8c2c1efc9fb612e745fc8eecc4, c517296-dirty
    flat_timing/summary.rst, 7994 bytes, md5 68ad2a9d640fd6d9c9479a07bb42a390, final views from signoff, database md5 9a2f9c215f8662d4baa881cf38d46a75 2fbfaa8c2c1efc9fb612e745fc8eecc4, c517296-dirty
+
+Release: from the clean build of make signoff
+---------------------------------------------
+
+``make handoff`` ran in the fresh clone of ``f0fd13c`` right after its ``make signoff``
+(``runs/make_signoff.rst``, last section), so every view comes from a clean build of the
+release's design files: 1 min 5 s, ``HANDOFF-CHECK PASS: 47 files, 299343001 bytes, as
+listed in build/handoff/MANIFEST.csv``. Databases: ``build/cte_lane/eco/6_final.odb`` md5
+``9a2f9c215f8662d4baa881cf38d46a75`` (the same lane as before), ``build/cte_top/eco/6_final.odb``
+md5 ``8c344f0586c7e504768f6fda837143cd``. The manifest records ``f0fd13c-dirty``: the
+budget-table step of ``make signoff`` had rewritten ``runs/budget_table.*`` in the clone
+(the table committed at ``f0fd13c`` was the earlier database's; the rewritten CSV equals the
+one committed after it). Manifest excerpt (file, bytes, md5, ..., database md5, commit)::
+
+   cte_lane/cte_lane_func.sdc, 240470 bytes, md5 d885e21e72f77ed53ed0e5575e0c82bd, 6_final (eco), database md5 9a2f9c215f8662d4baa881cf38d46a75, f0fd13c-dirty
+   cte_lane/cte_lane_slow.lib, 413441 bytes, md5 f279ba0368a4c6c845086a4da1729600, 6_final (eco), database md5 9a2f9c215f8662d4baa881cf38d46a75, f0fd13c-dirty
+   cte_top/cte_top.gds, 75505864 bytes, md5 80b6d6a3c3a5330ef6e32712b5af13e8, 6_final (eco), database md5 8c344f0586c7e504768f6fda837143cd, f0fd13c-dirty
+   cte_top/cte_top_slow.lib, 1388670 bytes, md5 a29238749a5cab3c11282e4d82572f15, 6_final (eco), database md5 8c344f0586c7e504768f6fda837143cd, f0fd13c-dirty
+   flat_timing/summary.rst, 7896 bytes, md5 b5251ae2af2bd699ce9a6618279f890d, final views from signoff, database md5 9a2f9c215f8662d4baa881cf38d46a75 8c344f0586c7e504768f6fda837143cd, f0fd13c-dirty

@@ -285,3 +285,14 @@ table give the tool's own lines, the diagnosis and what followed.
      - 0
      - 0
      - 652,035
+   * - both
+     - ``make signoff`` from a clean clone, then ``make handoff`` there
+       (``make_signoff.rst``, last section)
+     - f0fd13c
+     - SIGNOFF PASS lane and top; every own check PASS
+     - +0.112
+     - 0
+     - +0.004
+     - 0
+     - 0
+     - 652,035 (top)

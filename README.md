@@ -26,10 +26,11 @@ set (`runs/rebudget.rst`), and flat timing across both levels passes in all four
 `signoff/pending` is empty. Open outside sign-off: three gates inside the lane over a
 ratio of 220 in the stricter antenna deck, metal and active fill (sign-off notes that
 density was not checked), and a hold margin of 4 ps at one top input; see Open items below.
-`make signoff` from a clean checkout of f0fd13c is recorded in `runs/make_signoff.rst`.
+`make signoff` from a clean checkout of f0fd13c passes every step (`runs/make_signoff.rst`).
 
 | target | limit | measured | commit, run | status |
 |---|---|---|---|---|
+| make signoff from a clean checkout | SIGNOFF PASS both levels, every own check | SIGNOFF PASS lane and top, every own check PASS, exit code 0, 3 h 15 min | f0fd13c clean clone (`runs/make_signoff.rst`) | met |
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, release run: 30 checks passed (die-area goal and record included), second budget set | 5480195 database, `signoff run signoff/cte_lane.toml --release` at f0fd13c (`runs/release.rst`); first whole run 5480195 (`runs/lane_route.rst`) | met |
 | core clock, lane, slow corner with OCV | 10 ns, slack >= 0 | setup +0.064 ns, hold +0.042 ns (second set; +0.233 / +0.063 ns on the first) | 5480195, same run | met at the lane |
 | lane budgets | set once more from flat timing, one set for four instances | second set: each port group moved once (`runs/rebudget.rst`, design plan section Port budgets) | 5014210 from flat timing at afe51e7 | done |
@@ -104,13 +105,14 @@ Verilog, KLayout, Python 3 and GNU make, and the IHP SG13G2 kit in `$PDK_ROOT/ih
 | `make signoff` | both levels to GDS with their ECOs, the whole sign-off of each, and the project's own checks (four-state reset, scan flush, idle power, flat timing, budget table, clock insertion, floorplan) |
 
 `build/` holds every result and is never committed; `make` rebuilds it from the committed files.
-`make signoff` ran once from a clean checkout of 4322c94 (2 h 51 min, `runs/make_signoff.rst`):
-the lane signs off, the top fails drc, clocks and record with slack open, and flat timing
-fails; every other own check passes. The top's routed database it built is the same as the
-work tree's, whose sign-off is recorded in `runs/cte_top_route.rst`. The lane's sign-off
-runs beside the top's flow in that target. It has not been run since; the levels of the
-second budget set (lane 5480195, top c517296) were built and signed off in the work tree,
-step by step, with the same targets.
+`make signoff` ran from a clean checkout of f0fd13c, the release's design files (3 h 15 min
+at the default 4 threads, exit code 0, `runs/make_signoff.rst`): SIGNOFF PASS for `cte_lane`
+(29 checks) and `cte_top` (30 checks; `lock` is not applicable outside the work tree), with
+`record` passing at both levels, and four-state reset, scan flush through all 21 chains,
+idle power (3.6%), flat timing in all four contexts, the budget table, clock insertion and
+the floorplan checks all passing. Its lane views and the top's ECO DEF and netlist are byte
+for byte those of the work tree. `make handoff` then built all 47 views from that clean
+build (`runs/handoff.rst`). The lane's sign-off runs beside the top's flow in that target.
 
 ## Layout of the repository
 
