@@ -6,9 +6,11 @@ export NUM_CORES ?= 4
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
+# Spare cells for metal-only fixes in both levels (1 on, 0 off)
+SPARES ?= 0
 
 .PHONY: help test lock model-test bench bench-iterations function-lane function-top \
-        early-lane early-top ci-flow signoff clean
+        early-lane early-top ci-flow signoff db-sums clean
 
 help:
 	@echo "make test             checks run by CI"
@@ -78,7 +80,22 @@ signoff:
 	for check in four-state scan-flush idle-power flat-timing budget-table clock-insertion check-floorplan; do \
 	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
+	if [ "$(SPARES)" = 1 ]; then \
+	  $(MAKE) --no-print-directory spare-check || { echo "make signoff: spare-check failed"; status=1; }; \
+	else \
+	  echo "make signoff: spare-check not run, since SPARES=0 builds no spare cells"; \
+	fi; \
+	$(MAKE) --no-print-directory db-sums || status=1; \
 	exit $$status
+
+# md5 sums of every stage's database and of the lane's views, to find the first
+# stage where two builds part
+db-sums:
+	@mkdir -p build
+	@cd build && md5sum $$(ls cte_lane/results/*.odb cte_lane/eco/6_final.odb cte_lane/abstract/*.lib \
+	  cte_lane/abstract/cte_lane.lef cte_lane/abstract/cte_lane_slow_mean.txt \
+	  cte_top/results/*.odb cte_top/eco/6_final.odb cte_top/eco/6_final.def cte_top/eco/6_final.v) \
+	  | tee db_sums.txt
 
 -include flow/*/rules.mk
 -include scripts/*.mk

@@ -667,6 +667,121 @@ are balanced in length. In the ``shift`` mode both clocks run at 40 ns, ``scan_e
 ``test_mode`` are 1, and ``test_mode`` bypasses both reset synchronizers. The project's scan
 shift simulation flushes every chain.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a fault found after the base layers are made can be
+mended with a metal-only change. Spares come in groups of ten cells, and every spare has its
+own ``sg13g2_tielo`` beside it that holds all its inputs low. Outputs stay open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - cell
+     - inputs tied low
+   * - two inverters
+     - ``sg13g2_inv_2``
+     - A
+   * - NAND2 and NOR2
+     - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - A, B
+   * - AOI21 and OAI21
+     - ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``
+     - A1, A2, B1
+   * - 2-input mux
+     - ``sg13g2_mux2_2``
+     - A0, A1, S
+   * - XOR2
+     - ``sg13g2_xor2_1``
+     - A, B
+   * - two flip-flops
+     - ``sg13g2_sdfrbpq_1``, the design's own register
+     - D, SCD, SCE, RESET_B
+
+The gates are the drive-2 versions where the kit has one, so that a spare can drive a
+repaired net of a few hundred microns. The flops are held in reset by their tie, so their
+outputs never toggle, and their clock pins hang on ``clk`` before the clock tree is built,
+so the tree builder balances them with the other sinks. Each group covers 221 um2 of cells
+and 73 um2 of ties.
+
+The count is 1.5% of each level's logic cells (buffers and ties aside), rounded to whole
+groups. The top gets 20 groups rather than 16 so that its south strip, whose 1,968 cells are
+spread along 3.6 mm, gets four groups instead of three. The groups of a level are shared
+among its regions in proportion to the logic cells that each held at global placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - logic cells
+     - region
+     - cells there
+     - groups
+     - spares
+     - distance
+   * - lane
+     - 19,443
+     - central band
+     - 13,825
+     - 21
+     - 210
+     - 200 um
+   * - lane
+     -
+     - corridor north of the band
+     - 2,104
+     - 3
+     - 30
+     - 250 um
+   * - lane
+     -
+     - corridor south of the band
+     - 3,513
+     - 5
+     - 50
+     - 200 um
+   * - top
+     - 10,400
+     - north strip
+     - 8,421
+     - 16
+     - 160
+     - 500 um
+   * - top
+     -
+     - south strip
+     - 1,968
+     - 4
+     - 40
+     - 500 um
+
+That is 290 spares in a lane (1.49% of its logic cells, 8,525 um2 with ties, 1.3 points of its
+653,808 um2 placeable area) and 200 in the top (1.92%, 5,879 um2, 0.26 points of its strips).
+The regions and counts are kept in ``flow/cte_lane/spares.txt`` and ``flow/cte_top/spares.txt``.
+
+Within a region the logic cells are split into as many parts of equal count as there are
+groups, each cut across the longer side, and each group is placed at the median of its part,
+with the flops in one row and the gates in the next. Detailed placement then legalizes them.
+The distance in the table is the most that any logic cell of the region may lie from the
+centre of its nearest group, measured in x plus y. Trial placements on the release 1.0
+databases measured 177, 222 and 166 um in the lane and 439 and 443 um in the top.
+
+Spares are added after the scan chains are stitched and stay out of them. A flop on a chain
+would have to be cut out of it by the same metal change that puts it to use, and the chain
+lengths and the scan flush stay as they are. The gates and ties are marked ``dont_touch``,
+so repair, resizing and buffer removal leave them alone. The flops are not, because the
+clock tree builder moves their clock pins. Every spare's name starts with ``spare``, for
+example ``spare_band_04_nand`` and its tie ``spare_band_04_nand_tie``.
+
+Since spares are added after synthesis, the synthesized netlist does not contain them.
+They reach no output and no register, so sign-off's ``equiv`` and ``rtl`` checks match the
+design's registers without them. A trial on the lane's release 1.0 database with all its
+spares added passed ``structure``, ``equiv`` and ``rtl`` with no ``[[allow]]`` entry. The
+spares are built when ``make`` is given ``SPARES=1``, and ``make spare-check`` finds each
+planned spare in the final database of both levels, placed in its region, with its inputs
+on its own tie cell, its outputs unloaded and its flops on the clock tree.
+
 Routing layers
 --------------
 

@@ -1,6 +1,6 @@
 # Hand-off views of both levels from their final databases, with a manifest, included by the top Makefile
 
-HANDOFF_DIR := build/handoff
+HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/handoff.work
 HANDOFF_JOBS ?= 2
 HANDOFF_THREADS ?= 2
@@ -47,7 +47,7 @@ HANDOFF_FILES := $(call handoff_level,$(HANDOFF_LANE),cte_lane) $(call handoff_l
   $(foreach context,$(HANDOFF_CONTEXTS),$(addprefix $(HANDOFF_DIR)/flat_timing/$(context)/,$(HANDOFF_REPORTS))) \
   $(HANDOFF_DIR)/flat_timing/summary.rst
 
-.PHONY: handoff handoff-views handoff-check handoff-bad-input handoff-clean handoff-snapshot flat-summary
+.PHONY: handoff handoff-views handoff-check handoff-bad-input handoff-bad-antenna handoff-clean handoff-snapshot flat-summary
 
 # At most HANDOFF_JOBS sessions at once, whatever -j the caller gave
 handoff:
@@ -73,7 +73,7 @@ $(HANDOFF_TOP_DB)/sources.json: handoff-snapshot $(HANDOFF_TOP_NEEDS)
 	$(PYTHON) scripts/handoff.py snapshot --into $(HANDOFF_TOP_DB) --wait $(HANDOFF_WAIT) \
 	  --database $(TOP_ECO)/6_final.odb $(HANDOFF_TOP_SOURCES)
 
-# Copies: layouts, netlists and the lane's abstract
+# Copies: layouts, netlists and the lane's timing views
 $(HANDOFF_LANE)/cte_lane.gds $(HANDOFF_LANE)/cte_lane.v: $(HANDOFF_LANE)/cte_lane.%: $(HANDOFF_LANE_DB)/sources.json
 	mkdir -p $(@D)
 	cp $(HANDOFF_LANE_DB)/6_final.$* $@
@@ -82,7 +82,7 @@ $(HANDOFF_TOP)/cte_top.gds $(HANDOFF_TOP)/cte_top.v: $(HANDOFF_TOP)/cte_top.%: $
 	mkdir -p $(@D)
 	cp $(HANDOFF_TOP_DB)/6_final.$* $@
 
-$(HANDOFF_LANE)/cte_lane.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE)/cte_lane_$(corner).lib): \
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE)/cte_lane_$(corner).lib): \
     $(HANDOFF_LANE)/%: $(HANDOFF_LANE_DB)/sources.json
 	mkdir -p $(@D)
 	cp $(HANDOFF_LANE_DB)/$* $@
@@ -107,10 +107,29 @@ $(HANDOFF_TOP)/cte_top_%.spef $(HANDOFF_TOP)/cte_top_%.lib: $(HANDOFF_TOP_DB)/so
 	  $(HANDOFF_SESSION) $(HANDOFF_OPENROAD) scripts/handoff_views.tcl > $(HANDOFF_WORK)/cte_top/$*/views.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/cte_top/$*/views.log; exit 1; }
 	mv $(HANDOFF_WORK)/cte_top/$*/cte_top_$*.spef $(HANDOFF_WORK)/cte_top/$*/cte_top_$*.lib $(@D)/
-	$(if $(filter slow,$*),mv $(HANDOFF_WORK)/cte_top/$*/cte_top.lef $(@D)/)
 
-$(HANDOFF_TOP)/cte_top.lef: $(HANDOFF_TOP)/cte_top_slow.lib
+$(HANDOFF_WORK)/cte_top/slow/cte_top.lef: $(HANDOFF_TOP)/cte_top_slow.lib
 	test -s $@
+
+# Abstracts with antenna values at every signal pin, worked out as for the top's
+# own copy of the lane abstract
+HANDOFF_ANTENNA_SCRIPTS := scripts/handoff_antenna.tcl flow/cte_top/lane_lef.tcl
+
+$(HANDOFF_LANE)/cte_lane.lef: $(HANDOFF_LANE_DB)/sources.json $(HANDOFF_ANTENNA_SCRIPTS)
+	mkdir -p $(HANDOFF_WORK)/cte_lane/antenna $(@D)
+	SC_LEF=$(HANDOFF_PLATFORM)/lef/sg13g2_stdcell.lef HANDOFF_ABSTRACT=$(HANDOFF_LANE_DB)/cte_lane.lef \
+	  HANDOFF_ODB=$(HANDOFF_LANE_DB)/6_final.odb HANDOFF_LEF=$(HANDOFF_WORK)/cte_lane/antenna/cte_lane.lef \
+	  $(HANDOFF_OPENROAD) scripts/handoff_antenna.tcl > $(HANDOFF_WORK)/cte_lane/antenna/antenna.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/cte_lane/antenna/antenna.log; exit 1; }
+	mv $(HANDOFF_WORK)/cte_lane/antenna/cte_lane.lef $@
+
+$(HANDOFF_TOP)/cte_top.lef: $(HANDOFF_WORK)/cte_top/slow/cte_top.lef $(HANDOFF_TOP_DB)/sources.json $(HANDOFF_ANTENNA_SCRIPTS)
+	mkdir -p $(HANDOFF_WORK)/cte_top/antenna $(@D)
+	SC_LEF=$(HANDOFF_PLATFORM)/lef/sg13g2_stdcell.lef HANDOFF_ABSTRACT=$< \
+	  HANDOFF_ODB=$(HANDOFF_TOP_DB)/6_final.odb HANDOFF_LEF=$(HANDOFF_WORK)/cte_top/antenna/cte_top.lef \
+	  $(HANDOFF_OPENROAD) scripts/handoff_antenna.tcl > $(HANDOFF_WORK)/cte_top/antenna/antenna.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/cte_top/antenna/antenna.log; exit 1; }
+	mv $(HANDOFF_WORK)/cte_top/antenna/cte_top.lef $@
 
 # Constraints by mode, resolved on each level's final database
 $(HANDOFF_LANE)/cte_lane_%.sdc: constraints/cte_lane_%.sdc $(HANDOFF_LANE)/cte_lane_slow.spef scripts/handoff_sdc.tcl
@@ -154,7 +173,8 @@ $(HANDOFF_DIR)/MANIFEST.csv: $(filter-out $@,$(HANDOFF_FILES)) scripts/handoff.p
 	$(PYTHON) scripts/handoff.py manifest --dir $(HANDOFF_DIR) --flat $(HANDOFF_FLAT) --out $@ \
 	  --snapshot cte_lane=$(HANDOFF_LANE_DB)/sources.json --snapshot cte_top=$(HANDOFF_TOP_DB)/sources.json
 
-# The manifest check once on a bad input: a view that is gone, one that is empty and one not listed
+# The manifest check once on a bad input: a view that is gone, one that is empty, one not listed
+# and an abstract without a macro
 handoff-bad-input:
 	mkdir -p $(HANDOFF_WORK)
 	@if $(PYTHON) scripts/handoff.py check tests/cases/handoff_bad/MANIFEST.csv \
@@ -162,8 +182,21 @@ handoff-bad-input:
 	  cat $(HANDOFF_WORK)/bad_input.log; echo "CHECK FAIL: passed on a bad input"; exit 1; fi
 	@cat $(HANDOFF_WORK)/bad_input.log
 	@for line in "cte_lane/cte_lane.gds: missing" "cte_lane/cte_lane_slow.lib: empty" \
-	    "cte_lane/cte_lane.v: not listed" "HANDOFF-CHECK FAIL: 3 problems"; do \
+	    "cte_lane/cte_lane.v: not listed" "cte_lane/cte_lane.lef: no MACRO with pins" \
+	    "HANDOFF-CHECK FAIL: 4 problems"; do \
 	  grep -qF "$$line" $(HANDOFF_WORK)/bad_input.log || { echo "CHECK FAIL: no '$$line'"; exit 1; }; \
+	done
+
+# The antenna check once on a bad input: an abstract with one input pin without gate area
+handoff-bad-antenna:
+	mkdir -p $(HANDOFF_WORK)
+	@if $(PYTHON) scripts/handoff.py check tests/cases/handoff_bad_antenna/MANIFEST.csv \
+	    --require cte_top/cte_top.lef > $(HANDOFF_WORK)/bad_antenna.log 2>&1; then \
+	  cat $(HANDOFF_WORK)/bad_antenna.log; echo "CHECK FAIL: passed on a bad input"; exit 1; fi
+	@cat $(HANDOFF_WORK)/bad_antenna.log
+	@for line in "cte_top/cte_top.lef: cte_top pin apb_psel (INPUT): no ANTENNAGATEAREA" \
+	    "HANDOFF-CHECK FAIL: 1 problem in"; do \
+	  grep -qF "$$line" $(HANDOFF_WORK)/bad_antenna.log || { echo "CHECK FAIL: no '$$line'"; exit 1; }; \
 	done
 
 handoff-clean:

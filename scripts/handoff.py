@@ -147,9 +147,10 @@ def classify(relative, snapshots, flat_source):
     if name == f"{level}.v":
         return entry("netlist", "", f"copy of {files['6_final.v']['path']}")
     if name == f"{level}.lef":
+        antenna = "with antenna values by scripts/handoff_antenna.tcl"
         if name in files:
-            return entry("LEF", "", f"copy of {files[name]['path']} (make lane-abstract)")
-        return entry("LEF", "", "write_abstract_lef, scripts/handoff_views.tcl")
+            return entry("LEF", "", f"{files[name]['path']} (make lane-abstract) {antenna}")
+        return entry("LEF", "", f"write_abstract_lef in scripts/handoff_views.tcl {antenna}")
     match = re.fullmatch(rf"{level}_(slow|typ|fast)\.(lib|spef)", name)
     if match:
         corner, kind = match.groups()
@@ -234,6 +235,109 @@ def manifest(args):
     print(f"handoff: {out} lists {len(rows)} files, {total} bytes, commit {commit}")
 
 
+# Antenna values of a LEF
+
+ANTENNA_NEEDS = {"INPUT": ["ANTENNAGATEAREA"], "OUTPUT": ["ANTENNADIFFAREA"],
+                 "INOUT": ["ANTENNAGATEAREA", "ANTENNADIFFAREA"],
+                 "FEEDTHRU": ["ANTENNAGATEAREA", "ANTENNADIFFAREA"]}
+ANTENNA_MODELS = {"OXIDE1", "OXIDE2", "OXIDE3", "OXIDE4"}
+
+
+def lef_pins(path):
+    """Pins of every macro in a LEF, with their direction, use and antenna statements."""
+    pins = []
+    macro = pin = None
+    in_port = False
+    with open(path) as stream:
+        for number, line in enumerate(stream, start=1):
+            words = line.split("#", 1)[0].replace(";", " ").split()
+            if not words:
+                continue
+            if pin is not None and in_port:
+                in_port = words != ["END"]
+            elif pin is not None:
+                if words[0] == "END":
+                    if words[1:] != [pin["name"]]:
+                        raise ValueError(f"line {number}: {line.strip()} inside PIN {pin['name']}")
+                    pins.append(pin)
+                    pin = None
+                elif words[0] == "PORT":
+                    in_port = True
+                elif words[0] in ("DIRECTION", "USE"):
+                    pin[words[0].lower()] = words[1]
+                elif words[0].startswith("ANTENNA"):
+                    pin["antenna"].append((number, words))
+            elif macro is not None:
+                if words[0] == "PIN":
+                    pin = {"macro": macro, "name": words[1], "direction": None, "use": "SIGNAL", "antenna": []}
+                elif words == ["END", macro]:
+                    macro = None
+            elif words[0] == "MACRO":
+                macro = words[1]
+    if macro is not None or pin is not None:
+        raise ValueError(f"MACRO {macro} not closed")
+    return pins
+
+
+def antenna_problems(path, name):
+    """What a checker would miss at the signal pins of a hand-off LEF, and a summary line.
+
+    Gate area is what the chip's wire on an input charges, so an input without it
+    reads as no gate and its wire goes unchecked. Diffusion area is what drains the
+    wire on an output. A missing one reads as no diode, which is safe, but it is
+    required all the same, so that a value never written cannot pass for a zero that
+    was worked out. An inout needs both. ANTENNAMODEL may be left out, since every
+    PIN starts on OXIDE1.
+    """
+    try:
+        pins = lef_pins(path)
+    except (OSError, UnicodeDecodeError, ValueError) as error:
+        return [f"{name}: unreadable LEF, {error}"], None
+    problems = []
+    counts = {"signal": 0, "INPUT": 0, "OUTPUT": 0, "INOUT": 0, "FEEDTHRU": 0,
+              "ANTENNAGATEAREA": 0, "ANTENNADIFFAREA": 0, "zero ANTENNAGATEAREA": 0, "zero ANTENNADIFFAREA": 0}
+    macros = {pin["macro"] for pin in pins}
+    if not macros:
+        problems.append(f"{name}: no MACRO with pins")
+    for pin in pins:
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        label = f"{name}: {pin['macro']} pin {pin['name']}"
+        counts["signal"] += 1
+        direction = pin["direction"]
+        if direction not in ANTENNA_NEEDS:
+            problems.append(f"{label}: direction {direction} has no antenna rule")
+            continue
+        counts[direction] += 1
+        found = {}
+        for number, words in pin["antenna"]:
+            if words[0] == "ANTENNAMODEL":
+                if len(words) == 2 and words[1] in ANTENNA_MODELS:
+                    continue
+                problems.append(f"{label}: line {number}: ANTENNAMODEL {' '.join(words[1:])} unknown")
+            elif words[0] in ("ANTENNAGATEAREA", "ANTENNADIFFAREA"):
+                try:
+                    value = float(words[1])
+                except (IndexError, ValueError):
+                    value = -1.0
+                if value < 0 or len(words) not in (2, 4) or words[2:3] not in ([], ["LAYER"]):
+                    problems.append(f"{label}: line {number}: {' '.join(words)} unreadable")
+                    continue
+                found[words[0]] = max(found.get(words[0], 0.0), value)
+        for keyword in ANTENNA_NEEDS[direction]:
+            if keyword not in found:
+                problems.append(f"{label} ({direction}): no {keyword}")
+        for keyword, value in found.items():
+            counts[keyword] += 1
+            if value == 0:
+                counts["zero " + keyword] += 1
+    summary = (f"{name}: {counts['signal']} signal pins ({counts['INPUT']} input, {counts['OUTPUT']} output, "
+               f"{counts['INOUT'] + counts['FEEDTHRU']} inout), ANTENNAGATEAREA on {counts['ANTENNAGATEAREA']} "
+               f"({counts['zero ANTENNAGATEAREA']} zero), ANTENNADIFFAREA on {counts['ANTENNADIFFAREA']} "
+               f"({counts['zero ANTENNADIFFAREA']} zero)")
+    return problems, summary
+
+
 # Check
 
 def check(args):
@@ -274,6 +378,11 @@ def check(args):
             continue
         if md5(path) != row["md5"]:
             problems.append(f"{name}: md5 differs from the listed one")
+        if name.endswith(".lef"):
+            found, summary = antenna_problems(path, name)
+            problems.extend(found)
+            if summary:
+                print(f"handoff-check: antenna {summary}")
     for name in args.require:
         if name not in listed:
             problems.append(f"{name}: not listed")
@@ -283,7 +392,7 @@ def check(args):
     for problem in problems:
         print(f"handoff-check: {problem}")
     if problems:
-        print(f"HANDOFF-CHECK FAIL: {len(problems)} problems in {manifest_path}")
+        print(f"HANDOFF-CHECK FAIL: {len(problems)} problem{'' if len(problems) == 1 else 's'} in {manifest_path}")
         sys.exit(1)
     print(f"HANDOFF-CHECK PASS: {len(rows)} files, {total} bytes, as listed in {manifest_path}")
 

@@ -18,7 +18,8 @@ LANE_ORFS_ARGS = -j1 --no-print-directory -C $(FLOW_HOME) NUM_CORES=4 \
   WORK_HOME=$(LANE_BUILD) LOG_DIR=$(LANE_BUILD)/logs \
   REPORTS_DIR=$(LANE_REPORTS) OBJECTS_DIR=$(LANE_BUILD)/objects \
   $(if $(CORDIC_ITERATIONS),CORDIC_ITERATIONS=$(CORDIC_ITERATIONS)) \
-  $(if $(LANE_SDC),LANE_SDC=$(abspath $(LANE_SDC)))
+  $(if $(LANE_SDC),LANE_SDC=$(abspath $(LANE_SDC))) \
+  SPARES=$(SPARES) SPARE_PLAN=$(CURDIR)/$(LANE_FLOW)/spares.txt
 LANE_ORFS = $(MAKE) $(LANE_ORFS_ARGS) RESULTS_DIR=$(LANE_RESULTS) DESIGN_CONFIG=$(CURDIR)/$(LANE_FLOW)/config.mk
 LANE_BACKEND = $(MAKE) $(LANE_ORFS_ARGS) RESULTS_DIR=$(LANE_RESULTS) DESIGN_CONFIG=$(CURDIR)/$(LANE_FLOW)/backend.mk
 LANE_ECO_ORFS = $(MAKE) $(LANE_ORFS_ARGS) RESULTS_DIR=$(LANE_ECO) DESIGN_CONFIG=$(CURDIR)/$(LANE_FLOW)/backend.mk
@@ -67,8 +68,15 @@ $(LANE_RESULTS)/2_floorplan.odb: $(LANE_RESULTS)/1_synth.odb $(LANE_COMMON) \
     $(LANE_FLOW)/macro_check.tcl $(LANE_FLOW)/pdn.tcl $(LANE_FLOW)/pdn_check.tcl
 	$(LANE_ORFS) do-floorplan
 
-# Global placement and scan stitching
-$(LANE_RESULTS)/3_3_place_gp.odb: $(LANE_RESULTS)/2_floorplan.odb $(LANE_FLOW)/scan_stitch.tcl
+# Spares on or off reruns placement
+LANE_SPARES := $(LANE_BUILD)/spares.settings
+ifneq ($(SPARES),$(shell cat $(LANE_SPARES) 2>/dev/null))
+$(shell mkdir -p $(LANE_BUILD) && echo '$(SPARES)' > $(LANE_SPARES))
+endif
+
+# Global placement, scan stitching and spare cells
+$(LANE_RESULTS)/3_3_place_gp.odb: $(LANE_RESULTS)/2_floorplan.odb $(LANE_FLOW)/scan_stitch.tcl \
+    $(LANE_SPARES) flow/common/spares.tcl $(LANE_FLOW)/spares.txt
 	$(LANE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # Repair, detailed placement and setup repair

@@ -9,3 +9,9 @@ scan_stitch_by_location clk \
   {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
 
 check_constrained
+
+# Spare cells, after the chains so that they stay out of them
+if {$::env(SPARES)} {
+  source $::env(COMMON_FLOW_DIR)/spares.tcl
+  spare_insert $::env(SPARE_PLAN) clk
+}

@@ -15,7 +15,8 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/config.mk NUM_CORES=4 \
   WORK_HOME=$(TOP_BUILD) RESULTS_DIR=$(TOP_RESULTS) LOG_DIR=$(TOP_BUILD)/logs \
   REPORTS_DIR=$(TOP_REPORTS) OBJECTS_DIR=$(TOP_BUILD)/objects \
-  $(if $(TOP_LANE_VIEWS),TOP_LANE_VIEWS=$(abspath $(TOP_LANE_VIEWS)))
+  $(if $(TOP_LANE_VIEWS),TOP_LANE_VIEWS=$(abspath $(TOP_LANE_VIEWS))) \
+  SPARES=$(SPARES) SPARE_PLAN=$(CURDIR)/$(TOP_FLOW)/spares.txt
 
 top_run = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 
@@ -59,9 +60,16 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_COMMON) $(TOP_F
     $(TOP_FLOW)/outline.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/scan_replace.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/pdn_post.tcl $(TOP_FLOW)/grid_trim.tcl
 	$(TOP_ORFS) do-floorplan
 
-# Pins, global placement, scan chains, repair, detailed placement
+# Spares on or off reruns placement
+TOP_SPARES := $(TOP_BUILD)/spares.settings
+ifneq ($(SPARES),$(shell cat $(TOP_SPARES) 2>/dev/null))
+$(shell mkdir -p $(TOP_BUILD) && echo '$(SPARES)' > $(TOP_SPARES))
+endif
+
+# Pins, global placement, scan chains, spare cells, repair, detailed placement
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb \
-    $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/strips.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/place.tcl
+    $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/strips.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/place.tcl \
+    $(TOP_SPARES) flow/common/spares.tcl $(TOP_FLOW)/spares.txt
 	$(TOP_ORFS) do-place
 
 # Placed timing, one corner a session

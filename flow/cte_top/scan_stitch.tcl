@@ -21,3 +21,9 @@ if {!$clean} {
   utl::error FLW 975 "check_setup is not clean: [lindex [split [string trim $text] \n] 0]"
 }
 utl::info FLW 976 "check_setup is clean"
+
+# Spare cells, after the chains so that they stay out of them
+if {$::env(SPARES)} {
+  source $::env(COMMON_FLOW_DIR)/spares.tcl
+  spare_insert $::env(SPARE_PLAN) clk
+}
