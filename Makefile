@@ -97,5 +97,7 @@ db-sums:
 	  cte_top/results/*.odb cte_top/eco/6_final.odb cte_top/eco/6_final.def cte_top/eco/6_final.v) \
 	  | tee db_sums.txt
 
+FORCE:
+
 -include flow/*/rules.mk
 -include scripts/*.mk

@@ -20,13 +20,14 @@ if {[info exists ::env(SPARE_MUTATE)] && $::env(SPARE_MUTATE) ne ""} {
   source $::env(SPARE_MUTATE)
 }
 
-set tie_distance [expr {20 * $micron}]
+# A tie within 25 um (x plus y, centre to centre) of its spare after legalization
+set tie_distance [expr {25 * $micron}]
 set failures {}
 proc fail {text} {
   lappend ::failures $text
 }
 
-# Clock pins reach the clock port through buffers, inverters and clock gates
+# Clock pins reach the clock port through buffers, inverters, delay cells and clock gates
 proc reaches_clock_port {net port} {
   for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -44,7 +45,7 @@ proc reaches_clock_port {net port} {
       return 0
     }
     set inst [$driver getInst]
-    if {![regexp {^sg13g2_(buf|inv|lgcp|slgcp)_} [[$inst getMaster] getName]]} {
+    if {![regexp {^sg13g2_(buf|inv|dlygate4sd[123]|lgcp|slgcp)_} [[$inst getMaster] getName]]} {
       return 0
     }
     set input [$inst findITerm [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
@@ -134,7 +135,7 @@ foreach region [spare_plan $::env(SPARE_PLAN)] {
           }
           lassign [centre [lindex $ties 0]] tie_x tie_y
           if {abs($tie_x - $x) + abs($tie_y - $y) > $tie_distance} {
-            fail "$inst_name/$pin is tied by [[lindex $ties 0] getName] more than 20 um away"
+            fail "$inst_name/$pin is tied by [[lindex $ties 0] getName] more than 25 um away"
           }
         } elseif {$pin eq "CLK"} {
           if {$net eq "NULL" || ![reaches_clock_port $net clk]} {

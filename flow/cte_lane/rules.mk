@@ -68,11 +68,13 @@ $(LANE_RESULTS)/2_floorplan.odb: $(LANE_RESULTS)/1_synth.odb $(LANE_COMMON) \
     $(LANE_FLOW)/macro_check.tcl $(LANE_FLOW)/pdn.tcl $(LANE_FLOW)/pdn_check.tcl
 	$(LANE_ORFS) do-floorplan
 
-# Spares on or off reruns placement
+# Spares on or off reruns placement. The file changes only when the value
+# does, and only for a target that builds placement, so other targets run
+# with the default leave it alone.
 LANE_SPARES := $(LANE_BUILD)/spares.settings
-ifneq ($(SPARES),$(shell cat $(LANE_SPARES) 2>/dev/null))
-$(shell mkdir -p $(LANE_BUILD) && echo '$(SPARES)' > $(LANE_SPARES))
-endif
+$(LANE_SPARES): FORCE
+	@mkdir -p $(@D)
+	@echo '$(SPARES)' | cmp -s - $@ || echo '$(SPARES)' > $@
 
 # Global placement, scan stitching and spare cells
 $(LANE_RESULTS)/3_3_place_gp.odb: $(LANE_RESULTS)/2_floorplan.odb $(LANE_FLOW)/scan_stitch.tcl \
@@ -120,7 +122,7 @@ $(LANE_BUILD)/cte_lane_routed.png: $(LANE_RESULTS)/6_final.gds flow/common/save_
 
 # ECO on the routed database for what sign-off found, written under eco/ as
 # a fill-stage database, then the final report and GDS from it
-$(LANE_ECO)/6_final.gds: $(LANE_RESULTS)/6_final.gds $(LANE_FLOW)/eco.tcl flow/common/eco_rounds.tcl flow/common/eco_extract.tcl flow/common/extract.tcl
+$(LANE_ECO)/6_final.gds: $(LANE_RESULTS)/6_final.gds $(LANE_FLOW)/eco.tcl $(LANE_FLOW)/antenna_strict.tcl flow/common/eco_rounds.tcl flow/common/eco_extract.tcl flow/common/extract.tcl
 	rm -rf $(LANE_ECO)
 	mkdir -p $(LANE_ECO)
 	cp $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.sdc $(LANE_RESULTS)/5_route.sdc $(LANE_ECO)/

@@ -60,11 +60,13 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_COMMON) $(TOP_F
     $(TOP_FLOW)/outline.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/scan_replace.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/pdn_post.tcl $(TOP_FLOW)/grid_trim.tcl
 	$(TOP_ORFS) do-floorplan
 
-# Spares on or off reruns placement
+# Spares on or off reruns placement. The file changes only when the value
+# does, and only for a target that builds placement, so other targets run
+# with the default leave it alone.
 TOP_SPARES := $(TOP_BUILD)/spares.settings
-ifneq ($(SPARES),$(shell cat $(TOP_SPARES) 2>/dev/null))
-$(shell mkdir -p $(TOP_BUILD) && echo '$(SPARES)' > $(TOP_SPARES))
-endif
+$(TOP_SPARES): FORCE
+	@mkdir -p $(@D)
+	@echo '$(SPARES)' | cmp -s - $@ || echo '$(SPARES)' > $@
 
 # Pins, global placement, scan chains, spare cells, repair, detailed placement
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb \
