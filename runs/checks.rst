@@ -413,3 +413,13 @@ on 2026-12-25, KLayout, outside the repository; the lane's GDS is unchanged sinc
 ``5480195``): 22 gate polygons over 200 (26 before), 6 over 220, all six the lane's own
 three gates at 263.9, 233.1 and 224.5, as in the lane's GDS alone. No gate at a lane's pin
 edge and no gate of the top's own logic is over 220. The three lane gates stay open.
+
+Stricter antenna deck on the lane with spares
+---------------------------------------------
+
+The same edited deck on the lane's ECO GDS rebuilt with spares (``SPARES=1``), whose ECO now
+puts a diode beside each SRAM input that comes within 5% of a ratio of 200 with the SRAM's
+own metal counted (``runs/lane_route.rst``, Rebuild with spare cells), 19:33 to 19:37 UTC on
+2026-12-25 (KLayout, two threads): the report database holds no marker, so no gate is over
+200. On the release 1.0 lane the deck found 16 polygons over 200 and 6 over 220 (three
+gates, 263.9 at most). The top's GDS with this lane has not been run through the deck yet.

@@ -782,3 +782,53 @@ pclk's port skew is 0.330 ns at slow (limit 0.6 ns), clock-pin slew 92.9 ps (lim
   with 0.05 ns of uncertainty and a hold time of -0.109 ns. The ECO's repair held
   +0.017 ns on its own extraction; sign-off's reads 13 ps less. Met, with no margin beyond
   the limit; listed as a weakness.
+
+First top with spare cells
+--------------------------
+
+The top was rebuilt from synthesis on the lane with spares (``runs/lane_route.rst``, Rebuild
+with spare cells) with ``make top-eco SPARES=1``: 20 spare groups, 16 in the north strip and
+4 in the south, added after the scan chains. Detailed placement moved 194,012 um in all
+(180,128 um at release 1.0). The ECO ran with the hold target that the release 1.0 top lacked:
+its rounds stop only once the extracted hold slack is 0.04 ns or more, where before they
+stopped at 0. Round 2 read -0.674 ns setup and -0.035 ns hold, and round 3 ended at
++0.098 ns and +0.053 ns.
+
+``signoff run signoff/cte_top.toml -j 8`` on that database (20:43 to 21:24 UTC, 2026-12-25,
+before commit) failed on ``clocks`` alone:
+
+::
+
+   FAIL  clocks       14 of 16 items passed, 435 s
+         fail port_skew/func/slow_1p08V_125C/clk: 0.91362 ns (at most 0.5), u_bins.lane_bin_data[61]$_DFF_P_/CLK at 4.733, mean 3.819; 101 of 1304 port registers over
+         fail port_skew/func/typ_1p20V_25C/clk: 0.57624 ns (at most 0.5), u_bins.lane_bin_data[61]$_DFF_P_/CLK at 2.992, mean 2.416; 41 of 1304 port registers over
+
+Every other check passed, DRC, LVS and antennas included, with setup +0.154 ns
+(``rfft_valid`` to ``u_lane1/in_valid``), IR drop 0.225% and clock slew 88.4 ps.
+
+.. list-table:: Hold at the fast corner, top sign-off
+   :header-rows: 1
+
+   * - path
+     - release 1.0
+     - first top with spares
+   * - worst hold, any register
+     - +0.004 ns (``bin_data[626]`` into ``u_bins``)
+     - +0.050 ns (``bin_data[66]`` into ``u_bins``)
+   * - worst output hold
+     - 
+     - +0.077 ns (``col_data[511]``)
+
+The late registers are the bin stage's free flops, which take their clock from each strip's
+free-flop branch. The spare flops joined that branch: 117 free flops in the north strip
+instead of 85, and 12 in the south instead of 4, spread over the whole strip, so the tree
+builder's tree for the branch spread with them and the bin registers on it came out 0.9 ns
+after the mean. The clock tree step (``flow/cte_top/cts_pre.tcl``) now gives the spare flops
+a branch of their own in each strip, beside the free flops' branch; the balancing that
+follows leaves it alone, since no spare flop is a port register or on a timed path.
+
+The same check found three spares whose tie cells detailed placement had moved more than
+25 um away in the north strip (up to 40.9 um). The ECO now puts every spare tie more than
+10 um from its spare back at the spare's side before its own legalization
+(``flow/common/spare_ties.tcl``); on that database it moved 39 ties. The lane's ties were all
+within 21.6 um.

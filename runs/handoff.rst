@@ -188,3 +188,39 @@ one committed after it). Manifest excerpt (file, bytes, md5, ..., database md5, 
    cte_top/cte_top.gds, 75505864 bytes, md5 80b6d6a3c3a5330ef6e32712b5af13e8, 6_final (eco), database md5 8c344f0586c7e504768f6fda837143cd, f0fd13c-dirty
    cte_top/cte_top_slow.lib, 1388670 bytes, md5 a29238749a5cab3c11282e4d82572f15, 6_final (eco), database md5 8c344f0586c7e504768f6fda837143cd, f0fd13c-dirty
    flat_timing/summary.rst, 7896 bytes, md5 b5251ae2af2bd699ce9a6618279f890d, final views from signoff, database md5 9a2f9c215f8662d4baa881cf38d46a75 8c344f0586c7e504768f6fda837143cd, f0fd13c-dirty
+
+Antenna values in the hand-off LEFs
+-----------------------------------
+
+Neither hand-off LEF carried antenna values before: the lane's was a copy of its abstract
+(537 signal pins) and the top's came from ``write_abstract_lef`` (1,926 signal pins), with no
+``ANTENNAGATEAREA`` or ``ANTENNADIFFAREA`` on any pin. ``make handoff`` now writes both with
+``scripts/handoff_antenna.tcl``, which works the values out as the top's own copy of the
+lane abstract does (``flow/cte_top/lane_lef.tcl``) and writes an area of zero where a pin
+reaches no gate or its diode joins above the pin's layer. The check fails on any signal
+input without a gate area and any output without a diffusion area.
+
+``make handoff`` in the clean clone of ``e8cc41d`` (release 1.0 design files), right after
+its ``make signoff`` (``runs/make_signoff.rst``, Release 1.0 rebuilt at another path):
+
+::
+
+   handoff-check: antenna cte_lane/cte_lane.lef: 537 signal pins (316 input, 221 output, 0 inout), ANTENNAGATEAREA on 316 (0 zero), ANTENNADIFFAREA on 221 (176 zero)
+   handoff-check: antenna cte_top/cte_top.lef: 1926 signal pins (1229 input, 697 output, 0 inout), ANTENNAGATEAREA on 1229 (19 zero), ANTENNADIFFAREA on 771 (204 zero)
+   HANDOFF-CHECK PASS: 47 files, 300113804 bytes, as listed in build/handoff/MANIFEST.csv
+
+The 19 top inputs with a gate area of zero are the unused APB bits (``apb_paddr[1:0]``,
+``apb_penable``, ``apb_pwdata[31:16]``). The check on its bad inputs, in the work tree:
+
+::
+
+   $ make handoff-bad-antenna
+   handoff-check: cte_top/cte_top.lef: cte_top pin apb_psel (INPUT): no ANTENNAGATEAREA
+   HANDOFF-CHECK FAIL: 1 problem in tests/cases/handoff_bad_antenna/MANIFEST.csv
+   $ make handoff-bad-input
+   handoff-check: cte_lane/cte_lane.lef: no MACRO with pins
+   HANDOFF-CHECK FAIL: 4 problems in tests/cases/handoff_bad/MANIFEST.csv
+
+Both targets pass, since the check fails on each bad input as it should. The values were
+read back by OpenROAD's LEF reader without warnings; no antenna checker at the chip level
+has read them.

@@ -401,3 +401,80 @@ round 1 on extracted wires: setup +0.068 ns, hold +0.045 ns; final +0.073 / +0.0
    * - mean clock arrival at the registers, slow (abstract)
      - 1.926 ns
      - 1.844 ns
+
+Rebuild with spare cells
+------------------------
+
+The lane was rebuilt from global placement with ``make lane-eco lane-abstract SPARES=1``:
+29 spare groups (290 cells and 290 ties) added after the scan chains, in the band (21), the
+north corridor (3) and the south corridor (5), as the design plan's section Spare cells
+gives them. Detailed placement moved 53,405 um in all (50,221 um without spares).
+
+The first ECO on the routed lane ended at -0.114 ns setup on its own extraction
+(``ctl_frames`` to ``u_control.in_ready``), where the release 1.0 lane had ended at +0.073 ns. An
+``sg13g2_o21ai_1``, which has no stronger twin, drove a 67 fF wire to a placement buffer
+with a 1.03 ns edge. The ECO gained a setup repair on the extracted wires, which resized
+two gates but found no buffering for that net (RSZ-0075), and after rerouting the path was
+still 0.064 ns short. A buffer beside each weak driver (output edge over 0.5 ns) on paths
+within the repair's 0.05 ns margin then took that net, and the ECO ended at +0.102 ns
+setup and +0.034 ns hold.
+
+The same ECO now puts a diode beside each SRAM input whose antenna ratio, with the SRAM's
+own metal at its pin added, comes within 5% of 200 when only diodes of 0.16 um2 or more
+count (``flow/cte_lane/antenna_strict.tcl``). The three gates over 220 in the stricter deck
+were read-address pins of SRAMs 2 and 3 (``B_ADDR[9]`` 263.9, ``B_ADDR[4]`` 233.1 and
+224.5), on nets shared with the SRAM below or above, with no diode. The router's antenna
+check does not count the SRAM's own metal (``ANTENNAPARTIALMETALAREA`` in its LEF), about
+70 of the ratio, and so passed them at 194, 158 and 150. On this rebuild the step found eight
+SRAM inputs between 192.6 and 214.8 (FLW-0944) and placed a diode beside each, and detailed
+routing ended with 0 violations.
+
+``signoff run signoff/cte_lane.toml -j 4 --record`` on the result (19:33 to 19:46 UTC,
+2026-12-25, before commit; the flow files are those committed with this record):
+
+::
+
+   PASS  slack        42 of 42 items passed, 393 s
+   PASS  antenna      1 of 1 items passed, 151 s
+   PASS  drc          3 of 3 items passed, 732 s
+   PASS  lvs          10 of 10 items passed, 474 s
+   PASS  equiv        6 of 6 items passed, 26 s
+   PASS  rtl          6 of 6 items passed, 743 s
+   SIGNOFF PASS cte_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table:: Lane sign-off, release 1.0 and with spares
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (5480195)
+     - with spares
+   * - setup slack, worst
+     - +0.064 ns
+     - +0.049 ns (``in_valid`` to ``u_control.cubes_left[5]``, func, slow)
+   * - hold slack, worst
+     - +0.042 ns
+     - +0.034 ns (a scan path inside the lane, fast); at an output +0.061 ns
+   * - cell area
+     - 400,977 um2
+     - 410,865 um2 (+9,888 um2, of which the spares and their ties 8,525 um2)
+   * - placed cells
+     - 26,533
+     - 27,137
+   * - utilization (sign-off's figure)
+     - 83.1%
+     - 83.7%
+   * - power on the workload
+     - 70.6 mW
+     - 71.7 mW
+   * - port skew, slow
+     - 0.139 ns
+     - 0.183 ns
+   * - IR drop, worst rail
+     - 0.057%
+     - 0.057%
+
+``equiv`` and ``rtl`` pass with the spares in the final netlist and not in the synthesized
+one, as the trial in the design plan found. The stricter antenna deck (the edited copy of
+the kit's deck described in ``runs/checks.rst``, KLayout, two threads, 19:33 to 19:37 UTC)
+on the new lane GDS reports no gate over 200, where the release 1.0 lane had 16 polygons
+over 200 and 6 over 220.

@@ -100,3 +100,127 @@ beside the clone's folder; in the work tree it passes (release runs, ``runs/rele
 
 Then ``make handoff`` in the same clone (13:16 UTC, 1 min 5 s) built every view from that
 clean build: ``HANDOFF-CHECK PASS: 47 files, 299343001 bytes`` (``runs/handoff.rst``).
+
+The top built on another machine
+--------------------------------
+
+``make signoff`` ran once from a clean checkout of ``43aaf25`` on another machine, with the
+default 4 threads and ``build/`` as a plain folder (3 h 49 min). The lane rebuilt exactly:
+SIGNOFF PASS with every figure equal to ``runs/signoff.csv`` and the same view sums as above.
+The top's sign-off ended ``SIGNOFF FAIL`` on ``record`` alone
+(``excepted_endpoints: 4242, recorded as 4228``), with every other check and every own check
+passing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``runs/signoff.csv``
+     - the other machine
+   * - top setup and hold slack
+     - +0.112 and +0.004 ns
+     - +0.119 and +0.039 ns
+   * - timed and excepted endpoints
+     - 27,362 and 4,228
+     - 27,369 and 4,242
+   * - flat timing, func/slow setup and fast hold
+     - +0.112 and +0.004 ns
+     - +0.119 and +0.039 ns
+   * - clock insertion, latest sink
+     - 3.896 ns
+     - 3.957 ns
+   * - idle share (typical)
+     - 3.6%
+     - 3.6% (8.875 of 243.801 mW)
+   * - top ECO DEF and netlist md5
+     - ``be3d821f``, ``81417b13``
+     - ``7d0b4fa5``, ``db7f407b``
+   * - clock tree, FLW-0987
+     - 28 clock pins moved
+     - 29 clock pins moved
+   * - ECO
+     - 32 detours, round 1 -0.135 and -0.221 ns, final +0.090 and +0.017 ns
+     - 30 detours, round 1 -0.102 and -0.242 ns, final +0.070 and +0.050 ns
+
+The stage databases of that run were compared with the work tree's and with the clean clone
+of ``f0fd13c`` above (md5, first 8 digits). All the lane's agree (``1_synth`` ``a8afe25d`` to
+``eco/6_final`` ``9a2f9c21``). The top's agree through global placement (``1_synth``
+``f3dda3a9``, ``2_floorplan`` ``6fe35b74``, ``3_3_place_gp`` ``af3a16a7``) and part at
+``3_place``: ``e8a7d71f`` here, ``a745c2af`` there. Between the two stand the scan stitching
+and design repair (``3_4_place_resized``, whose sum that run did not give) and the detailed
+placement with its setup repair (``3_5_place_dp``, copied to ``3_place``). Everything after
+follows from the different placement.
+
+Both stages were run again here from the work tree's ``3_3_place_gp.odb``, each time in a fresh
+clone at another path, with ORFS's own stage targets at ``NUM_CORES=4``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - conditions
+     - ``3_4_place_resized``
+     - ``3_5_place_dp``
+   * - work tree and clean clone of ``f0fd13c`` (4 threads, 15 cores visible)
+     - ``5c5e0b97``
+     - ``e8a7d71f``
+   * - ``taskset -c 0-2``, 3 cores visible
+     - ``5c5e0b97``
+     - ``e8a7d71f``
+   * - ``taskset -c 0-1`` with a busy loop pinned to each of the two cores
+     - ``5c5e0b97``
+     - ``e8a7d71f``
+   * - ``taskset -c 8``, 1 core visible
+     - ``5c5e0b97``
+     - ``e8a7d71f``
+   * - ``env -i`` with an empty ``HOME`` and another locale setting, 4 cores visible
+     - ``5c5e0b97``
+     - ``e8a7d71f``
+
+On this machine the two stages gave the same database whatever the path, the visible core
+count and the load. The flow's own scripts read no clock, list no directory before routing
+and take no core count but the pinned one. The lane sign-off that ``make signoff`` runs
+beside the top's flow writes only under ``build/signoff/cte_lane``, which the top's flow does
+not read. Two inputs of these stages were not covered by the other run's sums: the lane's
+timing views (``cte_lane_slow.lib`` and ``cte_lane_fast.lib``, written from the lane's
+final database by extraction and read by the top from global placement on) and the
+processor, which here reports itself as AMD EPYC. Neither could be tested from here, so the
+cause was not found and no change to the flow removes it. ``make signoff`` now ends with
+``make db-sums``, which lists the md5 of every stage database of both levels, including
+``3_4_place_resized``, and of the lane's views, so that a rebuild elsewhere names the first
+stage where it parts and shows whether the lane's views agree.
+
+That run passed every check but ``record``, with more hold slack than the work tree's top.
+The thinnest hold in the work tree's top (+0.004 ns at ``bin_data[626]``) is raised in the
+next rebuild by the ECO's hold target (``runs/cte_top_route.rst``), so that a rebuild whose
+placement differs keeps the same margin against the limit.
+
+Release 1.0 rebuilt at another path with seven cores visible
+-----------------------------------------------------------
+
+``make signoff`` ran in a fresh clone of ``e8cc41d`` (the release 1.0 design files, with the
+spare cells off by their default ``SPARES=0``) at ``/var/cache/fennimore-cte/clean_e8cc41d``,
+under ``taskset -c 8-14`` (``nproc`` 7) and ``env -i`` with an empty ``HOME``, from 18:03 to
+20:33 UTC on 2026-12-25 (2 h 30 min), beside other runs of the work tree. It ended with exit
+code 0.
+
+::
+
+   SIGNOFF PASS cte_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS cte_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   FOUR-STATE PASS: 26 control outputs known after reset (19 s)
+   SCAN-FLUSH PASS: 21 chains, 1273 shift cycles (top, 67 s)
+   IDLE-POWER PASS: idle 8.894 mW is 3.6% of the workload's 243.812 mW (limit 15%, ...)
+   flat_timing: PASS in all four contexts
+   clock_insertion: func/slow latest sink 3.896 ns (u_lane1/u_read.capture_data[118]$_DFF_P_/CLK), limit 5.10 ns
+   check_floorplan: 0 of 18 checks failed
+   make signoff: spare-check not run, since SPARES=0 builds no spare cells
+
+``record`` passed at both levels (20 of 20 and 21 of 21). ``make db-sums`` listed every stage
+database, and each equals the work tree's build of the same files and the clean clone of
+``f0fd13c``: the lane from ``1_synth`` ``a8afe25d`` to ``eco/6_final`` ``9a2f9c21``, the
+lane's views (``cte_lane_slow.lib`` ``f279ba03``, ``cte_lane_fast.lib`` ``bdf30e37``), and the
+top from ``1_synth`` ``f3dda3a9`` through ``3_4_place_resized`` ``5c5e0b97``, ``3_place``
+``e8a7d71f`` and ``6_final`` ``9d0f4c52`` to the ECO's ``6_final.odb`` ``8c344f05``, DEF
+``be3d821f`` and netlist ``81417b13``. On this machine the top rebuilds to the same database
+at another path, with another visible core count and in another environment; on the other
+machine it did not, and the cause stays open (section above).

@@ -147,6 +147,16 @@ global_route -start_incremental
 eco_read_extraction 1
 repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
 
+# Setup on the extracted wires
+# With the spare cells in the band, the control's ready path from ctl_frames
+# came out 0.114 ns short at the end of this ECO, through an o21ai_1 on a
+# 67 fF net that placement had estimated shorter. This step and the two
+# below that test SPARES belong to the rebuild with spares; without them
+# release 1.0 rebuilds as it was signed off.
+if {$::env(SPARES)} {
+  repair_timing -setup -setup_margin 0.05 -match_cell_footprint -skip_buffer_removal -verbose
+}
+
 # Nets still over a slew or capacitance limit after that repair: in a trial
 # of this step an o21ai_1 (no stronger twin) on 344 um and a flop driving
 # an SRAM's A_DIN over a long wire were left. A sg13g2_buf_4 beside the
@@ -169,24 +179,69 @@ proc lane_limit_nets {} {
   close $handle
   return $nets
 }
-set limited 0
-foreach name [lane_limit_nets] {
+proc lane_buffer_at_driver {name prefix} {
   set net [get_nets $name]
   set driver [get_pins -of_objects $net -filter "direction == output"]
   set loads [get_pins -of_objects $net -filter "direction == input"]
   if {[llength $driver] != 1 || $loads eq {}} {
-    utl::warn FLW 987 "$name over a limit, with no single driving pin: left to sign-off"
-    continue
+    utl::warn FLW 987 "$name has no single driving pin: left to sign-off"
+    return 0
   }
   lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
   insert_buffer -buffer_cell sg13g2_buf_4 -net $name -load_pins [lmap load $loads {get_full_name $load}] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name limit_buffer -net_name limit_buffer_net
+    -buffer_name ${prefix}_buffer -net_name ${prefix}_buffer_net
   utl::info FLW 988 "$name: a buffer beside [get_full_name $driver] drives its [llength $loads] loads"
-  incr limited
+  return 1
+}
+
+# Paths left within the repair's margin: a buffer beside each weak driver on
+# them, one whose output edge is over 0.5 ns. The o21ai_1 of the control's
+# ready path has no stronger twin, and the repair found no buffering for its
+# net (RSZ-0075), which the rerouting then left 0.064 ns short.
+proc lane_weak_drivers {} {
+  set nets {}
+  foreach path [find_timing_paths -path_delay max -slack_max 0.05 -group_path_count 20 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output" && [string first / [get_full_name $pin]] > 0
+          && [get_property $pin slew_max] > 0.5} {
+        set net [get_full_name [get_nets -of_objects $pin]]
+        if {$net ni $nets} {
+          lappend nets $net
+        }
+      }
+    }
+  }
+  return $nets
+}
+if {$::env(SPARES)} {
+  set weak 0
+  foreach name [lane_weak_drivers] {
+    incr weak [lane_buffer_at_driver $name setup]
+  }
+  utl::info FLW 985 "$weak weak drivers on setup misses buffered"
+}
+
+set limited 0
+foreach name [lane_limit_nets] {
+  incr limited [lane_buffer_at_driver $name limit]
 }
 utl::info FLW 986 "$limited nets over a limit buffered at their drivers"
 eco_reroute $pins_before [eco_legalize $masters_before]
+
+# Diodes at SRAM inputs
+# The router's antenna check leaves out the SRAM's own metal at its pins
+# (ANTENNAPARTIALMETALAREA), which adds about 70 to the ratio. Three read
+# address pins read 263.9, 233.1 and 224.5 in a deck that credits only diodes
+# of 0.16 um2 or more, while the check passed them.
+if {$::env(SPARES)} {
+  source $::env(LANE_FLOW_DIR)/antenna_strict.tcl
+  antenna_strict_repair [antenna_strict_pins 200 5]
+  if {[antenna_strict_pins 200 5] ne {}} {
+    utl::warn FLW 946 "macro inputs left within 5% of the strict antenna limit"
+  }
+}
 eco_extract final
 eco_read_extraction final
 

@@ -92,6 +92,22 @@ foreach strip {north south} {
   set strip_lanes($strip) {}
   set strip_gates($strip) {}
   set strip_free($strip) {}
+  set strip_spares($strip) {}
+}
+
+# Spare flops get a branch of their own. On the free flops' branch they
+# spread its tree over the whole strip, and the bin registers on it came out
+# 0.9 ns after the port registers' mean.
+set spare_pins {}
+set free_pins [lmap pin $free_pins {
+  if {[string match spare* [get_name [get_cells -of_objects $pin]]]} {
+    lappend spare_pins $pin
+    continue
+  }
+  set pin
+}]
+foreach pin $spare_pins {
+  lappend strip_spares([top_strip_of_pin $pin]) $pin
 }
 foreach pin $lane_pins {
   lappend strip_lanes([top_strip_of_pin $pin]) $pin
@@ -158,6 +174,12 @@ foreach strip {north south} {
     set free_net [lane_place_buffer ${::top_free}_$strip $::lane_branch_buffer $entry_net {*}[lane_pin_centre $strip_free($strip)]]
     lane_move_pins $strip_free($strip) $free_net
     lappend branch_nets [$free_net getName]
+  }
+  if {[llength $strip_spares($strip)] > 0} {
+    set spare_net [lane_place_buffer clock_spares_$strip $::lane_branch_buffer $entry_net {*}[lane_pin_centre $strip_spares($strip)]]
+    lane_move_pins $strip_spares($strip) $spare_net
+    lappend branch_nets [$spare_net getName]
+    utl::info FLW 935 "$strip strip: [llength $strip_spares($strip)] spare flops on a branch of their own"
   }
   utl::info FLW 981 "$strip strip: [llength $strip_lanes($strip)] lane clock pins, [llength $strip_gates($strip)] clock gates, [llength $strip_free($strip)] free flops"
 }

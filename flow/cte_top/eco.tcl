@@ -34,6 +34,14 @@ set masters_before [eco_masters]
 estimate_parasitics -placement
 global_route -start_incremental
 
+# Spare tie cells that placement pushed away from their spares move back
+# beside them, and are legalized with the ECO's new cells.
+source $::env(COMMON_FLOW_DIR)/spares.tcl
+source $::env(COMMON_FLOW_DIR)/spare_ties.tcl
+foreach tie [spare_ties_home 10] {
+  dict unset masters_before [$tie getName]
+}
+
 # APB clock at the south edge
 # The two APB reset synchronizer registers hang on their own short branch at
 # the pin, so delay cells there bring them to the middle of the APB registers
@@ -146,7 +154,7 @@ for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
   lassign [eco_read_extraction $round] setup hold
   set pins_before [eco_net_pins]
   set masters_before [eco_masters]
-  if {$round > 1 && $setup >= 0 && $hold >= 0} {
+  if {$round > 1 && $setup >= 0 && $hold >= $::env(TOP_ECO_HOLD_TARGET) * 1e-9} {
     global_route -end_incremental
     break
   }

@@ -107,7 +107,8 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.gds
 # ECO on the routed database for the last misses, written under eco/ as a
 # fill-stage database, then the final report and GDS from it
 $(TOP_ECO)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/detours.tcl \
-    $(TOP_FLOW)/eco.mk flow/common/eco_extract.tcl flow/common/eco_rounds.tcl $(TOP_FLOW)/notch_patch.tcl flow/common/extract.tcl
+    $(TOP_FLOW)/eco.mk flow/common/eco_extract.tcl flow/common/eco_rounds.tcl $(TOP_FLOW)/notch_patch.tcl flow/common/extract.tcl \
+    flow/common/spares.tcl flow/common/spare_ties.tcl
 	rm -rf $(TOP_ECO)
 	mkdir -p $(TOP_ECO)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/5_route.sdc $(TOP_ECO)/

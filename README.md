@@ -26,7 +26,19 @@ set (`runs/rebudget.rst`), and flat timing across both levels passes in all four
 `signoff/pending` is empty. Open outside sign-off: three gates inside the lane over a
 ratio of 220 in the stricter antenna deck, metal and active fill (sign-off notes that
 density was not checked), and a hold margin of 4 ps at one top input; see Open items below.
-`make signoff` from a clean checkout of f0fd13c passes every step (`runs/make_signoff.rst`).
+`make signoff` from a clean checkout of f0fd13c passes every step on this machine, and a
+clean checkout of e8cc41d (the same design files) at another path with seven cores visible
+rebuilt every stage database byte for byte. On another machine the top's build parted from
+this one's after global placement and failed sign-off's `record` check alone; the cause was
+not found (`runs/make_signoff.rst`).
+
+Release 1.1 is in progress and not yet released: spare cells for metal-only fixes in both
+levels, antenna values in the hand-off LEFs, diodes for the lane's SRAM inputs that the
+stricter antenna deck flagged, and a hold margin at the top's inputs. The spare-cell
+rebuild is behind `make SPARES=1` and off by default, so that `make signoff` still builds
+release 1.0. The lane with spares gives SIGNOFF PASS in a whole sign-off run; the first top
+with spares failed on port skew alone, its clock tree step has been changed for it, and
+that top has not yet been signed off. See Release 1.1 below.
 
 | target | limit | measured | commit, run | status |
 |---|---|---|---|---|
@@ -52,6 +64,22 @@ density was not checked), and a hold margin of 4 ps at one top input; see Open i
 | top's own cells | about 15,000 | 15,692 logic cells at first synthesis (area script); 10,400 on the frozen netlist (speed script) | 311d7cb and 900ecf4, `runs/cells_cte_top.rst` | met |
 | coverage | 90% lines and branches | lane 100% / 100%, top 100% / 99.4% | acd0262, `signoff --only coverage` | met |
 | mutants | 85% all, 70% control | lane 100% / 85%, top 93.3% / 100% | a22019d, `runs/mutants.rst` | met |
+
+### Release 1.1
+
+Figures from the work tree's builds with `SPARES=1` (flow files of the commit that records
+them; not yet from a clean checkout).
+
+| item | target | measured | run | status |
+|---|---|---|---|---|
+| spare cells, lane | about 1 to 2% of logic cells, by region, tied, unloaded, flops on the clock tree | 29 groups, 290 spares (1.49% of 19,443), band 21, north corridor 3, south corridor 5; farthest logic cell 161.9, 218.8 and 163.5 um from a group (limits 200, 250, 200 um); `SPARE-CHECK PASS` | lane ECO database, `scripts/spare_check.tcl` (`runs/lane_route.rst`, Rebuild with spare cells) | met |
+| lane sign-off with spares | SIGNOFF PASS | SIGNOFF PASS, 29 checks; setup +0.049 ns, hold +0.034 ns; cell area 410,865 um2 (+9,888 um2), utilization 83.7% (83.1%) | `signoff run signoff/cte_lane.toml` on that database | met, not yet a release run |
+| stricter antenna deck, lane | no gate over 220 | no gate over 200 (release 1.0: 6 polygons over 220, 263.9 at most); 8 diodes at SRAM inputs in the lane's ECO | KLayout, edited kit deck (`runs/checks.rst`) | met on the lane; top GDS not yet run |
+| spare cells, top | as for the lane | 20 groups, 200 spares (1.92% of 10,400), north strip 16, south strip 4; 3 ties 26 to 41 um from their spares on the first build | first top with spares (`runs/cte_top_route.rst`) | tie placement changed, rebuild not signed off |
+| top hold margin | no top port or lane register within 20 ps of the limit | worst hold +0.050 ns at fast (`bin_data[66]`), output hold +0.077 ns; release 1.0: +0.004 ns | first top with spares, sign-off run | met on that build |
+| top sign-off with spares | SIGNOFF PASS | FAIL on port skew alone (0.914 ns slow, 0.576 ns typical, against 0.5); every other check passed | first top with spares | open: spare flops moved to their own clock branch, rebuild running |
+| hand-off LEF antenna values | ANTENNAGATEAREA on every signal input, ANTENNADIFFAREA on every output | lane 316 of 316 inputs, 221 of 221 outputs; top 1,229 of 1,229 and 697 of 697; `HANDOFF-CHECK PASS: 47 files` | `make handoff` in the clean clone of e8cc41d (`runs/handoff.rst`) | met |
+| clean checkout of release 1.1 | `make signoff` at another path and core count, `record` and spare check included | not run | | open |
 
 ### Open items
 
@@ -102,7 +130,10 @@ Verilog, KLayout, Python 3 and GNU make, and the IHP SG13G2 kit in `$PDK_ROOT/ih
 | `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC by mode of both levels from their ECO databases, the flat timing reports and a checked manifest, under `build/handoff` (`runs/handoff.rst`) |
 | `make power-report` | idle and sustained power by part at the slow corner, written into `doc/integration.rst` (`runs/power.rst`) |
 | `make formal` | equivalence proofs of the surviving mutants (`runs/mutants.rst`) |
-| `make signoff` | both levels to GDS with their ECOs, the whole sign-off of each, and the project's own checks (four-state reset, scan flush, idle power, flat timing, budget table, clock insertion, floorplan) |
+| `make signoff` | both levels to GDS with their ECOs, the whole sign-off of each, and the project's own checks (four-state reset, scan flush, idle power, flat timing, budget table, clock insertion, floorplan, and with `SPARES=1` the spare check), ending with `make db-sums` |
+| `make ... SPARES=1` | any flow target with spare cells in both levels and the ECO steps that came with them (release 1.1 in progress); the default `SPARES=0` builds release 1.0 |
+| `make spare-check`, `make spare-check-bad-input`, `make spare-images` | every planned spare in both final databases, the check once on a removed and on a moved spare, and pictures with the spare groups marked |
+| `make db-sums` | md5 of every stage database of both levels and of the lane's views, in `build/db_sums.txt`, to compare two builds stage by stage |
 
 `build/` holds every result and is never committed; `make` rebuilds it from the committed files.
 `make signoff` ran from a clean checkout of f0fd13c, the release's design files (3 h 15 min
