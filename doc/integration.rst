@@ -492,6 +492,56 @@ for the activity and netlists, and then ``scripts/power_report.sh`` at the corne
 fails when the parasitics or the activity cover less than 95% of the design, when a part
 draws no power, or when the idle share is over the limit.
 
+Spare cells
+-----------
+
+Each level carries spare cells for a metal-only fix, built with ``make SPARES=1``. They
+come in groups of ten: two ``sg13g2_inv_2``, a ``sg13g2_nand2_2``, a ``sg13g2_nor2_2``, a
+``sg13g2_a21oi_2``, a ``sg13g2_o21ai_1``, a ``sg13g2_mux2_2``, a ``sg13g2_xor2_1`` and two
+``sg13g2_sdfrbpq_1`` scan flops. Each spare has its own ``sg13g2_tielo`` beside it, which
+holds every input low, so the flops sit in reset. Outputs are open, and the flops' clock pins
+are on the clock tree. A fix cuts a spare's inputs from its tie cell and wires them and the
+output in metal. The spare flops are not on a scan chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - region
+     - groups
+     - names
+   * - ``cte_lane``
+     - central band
+     - 21
+     - ``spare_band_00_*`` to ``spare_band_20_*``
+   * - ``cte_lane``
+     - corridor north of the band
+     - 3
+     - ``spare_north_00_*`` to ``spare_north_02_*``
+   * - ``cte_lane``
+     - corridor south of the band
+     - 5
+     - ``spare_south_00_*`` to ``spare_south_04_*``
+   * - ``cte_top``
+     - north strip
+     - 16
+     - ``spare_north_00_*`` to ``spare_north_15_*``
+   * - ``cte_top``
+     - south strip
+     - 4
+     - ``spare_south_00_*`` to ``spare_south_03_*``
+
+A cell's name ends in its kind (``inv0``, ``inv1``, ``nand``, ``nor``, ``aoi``, ``oai``,
+``mux``, ``xor``, ``flop0``, ``flop1``), and its tie cell adds ``_tie``. Every lane instance
+has the same 290 spares, under its own instance name (``u_lane0/spare_band_04_nand``).
+The groups are shown in red below.
+
+.. image:: ../runs/cte_lane_spares.png
+   :width: 600
+
+.. image:: ../runs/cte_top_spares.png
+   :width: 600
+
 Hand-off views
 --------------
 
@@ -507,7 +557,11 @@ Hand-off views
    * - GDS
      - final layout of ``cte_lane`` and ``cte_top``
    * - LEF
-     - abstract of ``cte_lane`` (used by the top) and of ``cte_top``
+     - abstract of ``cte_lane`` (used by the top) and of ``cte_top``, with the gate area
+       (``ANTENNAGATEAREA``) of every input pin and the diffusion area
+       (``ANTENNADIFFAREA``) of every output pin, worked out from the layout as the top's
+       own copy of the lane abstract does. An output whose diode the level joins above the
+       pin's layer, and an input that reaches no gate, gets an area of zero.
    * - Liberty
      - timing views of both levels at the slow, typical and fast corners
    * - netlist

@@ -702,8 +702,12 @@ own ``sg13g2_tielo`` beside it that holds all its inputs low. Outputs stay open.
 The gates are the drive-2 versions where the kit has one, so that a spare can drive a
 repaired net of a few hundred microns. The flops are held in reset by their tie, so their
 outputs never toggle, and their clock pins hang on ``clk`` before the clock tree is built,
-so the tree builder balances them with the other sinks. Each group covers 221 um2 of cells
-and 73 um2 of ties.
+so the tree builder makes them sinks of its tree. In the lane they join the other flops'
+tree. In the top they get a branch of their own in each strip, because on the free flops'
+branch they spread that tree over the whole strip and made the bin registers late. Each
+group covers 221 um2 of cells and 73 um2 of ties. A tie counts as beside its spare within
+25 um (x plus y, centre to centre). Legalization can push a tie further in a crowded row,
+so the top's ECO puts any tie more than 10 um from its spare back at the spare's side.
 
 The count is 1.5% of each level's logic cells (buffers and ties aside), rounded to whole
 groups. The top gets 20 groups rather than 16 so that its south strip, whose 1,968 cells are
