@@ -832,3 +832,44 @@ The same check found three spares whose tie cells detailed placement had moved m
 10 um from its spare back at the spare's side before its own legalization
 (``flow/common/spare_ties.tcl``); on that database it moved 39 ties. The lane's ties were all
 within 21.6 um.
+
+Top with spares on their own clock branch
+-----------------------------------------
+
+The top was rebuilt from its clock tree on the same placement, in a copy of its build
+folder (``make top-eco SPARES=1 TOP_BUILD=build/cte_top_eco2``, the lane's views held with
+``-o``), with the spare flops on a branch of their own (``FLW-0935``: 32 in the north strip,
+8 in the south) and the ECO's tie step. The free flops' branches hold 85 and 4 flops again,
+as at release 1.0. The ECO moved 42 ties back beside their spares; round 1 read -0.671 ns
+setup and -0.263 ns hold, and round 2 +0.032 ns and +0.052 ns, where the rounds stop.
+
+``signoff run`` with a copy of ``signoff/cte_top.toml`` whose database paths point at that
+folder (22:29 to about 23:15 UTC, 2026-12-25, ``-j 8``, no ``--record``):
+
+::
+
+   FAIL  clocks       15 of 16 items passed, 319 s
+         fail port_skew/func/slow_1p08V_125C/clk: 0.58776 ns (at most 0.5), u_bins.lane_bin_data[61]$_DFF_P_/CLK at 4.324, mean 3.736; 41 of 1304 port registers over
+   ERROR lvs          10 of 11 items passed, 500 s
+         error inside/cte_lane: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+Port skew at slow fell from 0.914 to 0.588 ns and the typical corner now passes, but the
+bin registers are still late. The clock tree step shows why: the lane's abstract now puts
+its registers 1.968 ns behind its clock pins (1.844 ns at release 1.0), so the top's target
+moved 0.124 ns later, and no late gate was moved ahead of its strip's entry, where at
+release 1.0 three were, the bin stage's gate among them. The lane's own tree came out later
+with its spare flops in it (the lane's clock latency rose from 1.938 to 2.063 ns). Whether
+the lane's mean should leave its spare flops out, or the top's trim threshold follow the new
+target, was not tried. The LVS error is not about the top: the lane's ECO was rerun after
+its sign-off and rewrote its GDS, which KLayout's layout compare finds identical to the
+signed-off one, but whose bytes differ, so the top's check found no sign-off of that file.
+
+The spare check on this top fails on two spares of group ``north_07``, whose ties ended
+26 to 33 um away after the ECO's legalization in a crowded spot (``spare_north_07_nand``,
+``spare_north_07_xor``); every other spare passes, and the farthest logic cell lies 484.3
+and 460.8 um from a group (limit 500 um).
+
+With ``SPARES=0`` the changed clock tree step, ECO and tie step rebuild release 1.0 exactly:
+in the clean clone of ``e8cc41d``, with these scripts copied in, the top from its clock tree
+through the ECO gave ``4_cts`` ``970df2b6``, ECO DEF ``be3d821f``, netlist ``81417b13`` and
+database ``8c344f05``, and the lane's ECO ``9a2f9c21``, all equal to release 1.0.

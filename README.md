@@ -37,8 +37,10 @@ levels, antenna values in the hand-off LEFs, diodes for the lane's SRAM inputs t
 stricter antenna deck flagged, and a hold margin at the top's inputs. The spare-cell
 rebuild is behind `make SPARES=1` and off by default, so that `make signoff` still builds
 release 1.0. The lane with spares gives SIGNOFF PASS in a whole sign-off run; the first top
-with spares failed on port skew alone, its clock tree step has been changed for it, and
-that top has not yet been signed off. See Release 1.1 below.
+with spares failed on port skew alone; with the spare flops on a clock branch of their own
+its port skew fell from 0.914 to 0.588 ns at slow, still over the 0.5 ns limit, so the top
+with spares is not signed off. With `SPARES=0` the changed scripts rebuild release 1.0's
+databases exactly (`runs/cte_top_route.rst`). See Release 1.1 below.
 
 | target | limit | measured | commit, run | status |
 |---|---|---|---|---|
@@ -75,9 +77,10 @@ them; not yet from a clean checkout).
 | spare cells, lane | about 1 to 2% of logic cells, by region, tied, unloaded, flops on the clock tree | 29 groups, 290 spares (1.49% of 19,443), band 21, north corridor 3, south corridor 5; farthest logic cell 161.9, 218.8 and 163.5 um from a group (limits 200, 250, 200 um); `SPARE-CHECK PASS` | lane ECO database, `scripts/spare_check.tcl` (`runs/lane_route.rst`, Rebuild with spare cells) | met |
 | lane sign-off with spares | SIGNOFF PASS | SIGNOFF PASS, 29 checks; setup +0.049 ns, hold +0.034 ns; cell area 410,865 um2 (+9,888 um2), utilization 83.7% (83.1%) | `signoff run signoff/cte_lane.toml` on that database | met, not yet a release run |
 | stricter antenna deck, lane | no gate over 220 | no gate over 200 (release 1.0: 6 polygons over 220, 263.9 at most); 8 diodes at SRAM inputs in the lane's ECO | KLayout, edited kit deck (`runs/checks.rst`) | met on the lane; top GDS not yet run |
-| spare cells, top | as for the lane | 20 groups, 200 spares (1.92% of 10,400), north strip 16, south strip 4; 3 ties 26 to 41 um from their spares on the first build | first top with spares (`runs/cte_top_route.rst`) | tie placement changed, rebuild not signed off |
+| spare cells, top | as for the lane | 20 groups, 200 spares (1.92% of 10,400), north strip 16, south strip 4; farthest logic cell 484.3 and 460.8 um from a group (limit 500 um); `SPARE-CHECK FAIL` on 2 ties 26 to 33 um from their spares (limit 25 um) after the ECO moved 42 ties back | second top with spares (`runs/cte_top_route.rst`) | open |
 | top hold margin | no top port or lane register within 20 ps of the limit | worst hold +0.050 ns at fast (`bin_data[66]`), output hold +0.077 ns; release 1.0: +0.004 ns | first top with spares, sign-off run | met on that build |
-| top sign-off with spares | SIGNOFF PASS | FAIL on port skew alone (0.914 ns slow, 0.576 ns typical, against 0.5); every other check passed | first top with spares | open: spare flops moved to their own clock branch, rebuild running |
+| top sign-off with spares | SIGNOFF PASS | first build: FAIL on port skew alone (0.914 ns slow, 0.576 ns typical); second build, spare flops on their own branch: port skew 0.588 ns slow (typical passes), and LVS in error because the lane's GDS was rewritten after its sign-off | first and second top with spares (`runs/cte_top_route.rst`) | open |
+| release 1.0 rebuilt with the changed scripts | `SPARES=0` gives release 1.0 | lane ECO `9a2f9c21`, top `4_cts` `970df2b6`, ECO DEF `be3d821f`, netlist `81417b13`: equal to release 1.0 | clean clone of e8cc41d with the scripts of 8d6e5e0 (`runs/cte_top_route.rst`) | met |
 | hand-off LEF antenna values | ANTENNAGATEAREA on every signal input, ANTENNADIFFAREA on every output | lane 316 of 316 inputs, 221 of 221 outputs; top 1,229 of 1,229 and 697 of 697; `HANDOFF-CHECK PASS: 47 files` | `make handoff` in the clean clone of e8cc41d (`runs/handoff.rst`) | met |
 | clean checkout of release 1.1 | `make signoff` at another path and core count, `record` and spare check included | not run | | open |
 
