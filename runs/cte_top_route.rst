@@ -844,7 +844,8 @@ as at release 1.0. The ECO moved 42 ties back beside their spares; round 1 read 
 setup and -0.263 ns hold, and round 2 +0.032 ns and +0.052 ns, where the rounds stop.
 
 ``signoff run`` with a copy of ``signoff/cte_top.toml`` whose database paths point at that
-folder (22:29 to about 23:15 UTC, 2026-12-25, ``-j 8``, no ``--record``):
+folder (started 22:29 UTC, 2026-12-25, ``-j 8``, no ``--record``). At 23:24 UTC its DRC
+check was still running and every other check had ended; 26 passed, and:
 
 ::
 
