@@ -845,7 +845,7 @@ setup and -0.263 ns hold, and round 2 +0.032 ns and +0.052 ns, where the rounds 
 
 ``signoff run`` with a copy of ``signoff/cte_top.toml`` whose database paths point at that
 folder (started 22:29 UTC, 2026-12-25, ``-j 8``, no ``--record``). At 23:24 UTC its DRC
-check was still running and every other check had ended; 26 passed, and:
+check was still running; 25 checks had passed, two were not applicable, and:
 
 ::
 
