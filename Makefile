@@ -10,7 +10,7 @@ SIGNOFF_CORES ?= 4
 SPARES ?= 0
 
 .PHONY: help test lock model-test bench bench-iterations function-lane function-top \
-        early-lane early-top ci-flow signoff db-sums clean
+        early-lane early-top ci-flow check-floorplan-bad-input signoff db-sums clean
 
 help:
 	@echo "make test             checks run by CI"
@@ -63,6 +63,17 @@ early-top:
 
 check-floorplan:
 	openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# The floorplan check once on a bad input: a spare flop stitched into a lane chain
+check-floorplan-bad-input:
+	mkdir -p build/checks
+	CASE_IN=build/cte_lane/results/3_place.odb CASE_OUT=build/checks/floorplan_spare_in_chain.odb \
+	  openroad -no_splash -exit tests/cases/floorplan_spare_in_chain.tcl > build/checks/floorplan_spare_in_chain.log 2>&1
+	if LANE_PLACED_ODB=build/checks/floorplan_spare_in_chain.odb openroad -no_splash -exit scripts/check_floorplan.tcl \
+	    > build/checks/check_floorplan_bad.log 2>&1; then \
+	  cat build/checks/check_floorplan_bad.log; echo "CHECK FAIL: passed on a bad input"; exit 1; fi
+	grep "FAIL" build/checks/check_floorplan_bad.log
+	grep -q "^check_floorplan: FAIL lane scan chains: 1 spare flops in the chains" build/checks/check_floorplan_bad.log
 
 # The long run, outside CI: both levels to GDS, the lane's sign-off beside the top's
 # flow on the lane's views, the top's sign-off (its levels check reads the lane's),

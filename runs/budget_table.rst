@@ -23,18 +23,20 @@ their slacks from ``runs/budget_table_first_set.csv`` (md5
 After rebudget
 --------------
 
-The after columns were made by ``make budget-table`` at commit ``f0fd13c``. The netlists and
-parasitics were the final views from signoff, with propagated clocks.
+The after columns were made by ``make budget-table`` at commit ``95d294d``, with these
+design files changed or new in the working tree: ``flow/common/spare_ties.tcl``,
+``flow/cte_top/cts.tcl``, ``flow/cte_top/eco.tcl``. The netlists and parasitics were the
+final views from signoff, with propagated clocks.
 The inputs were:
 
-* ``build/timing/flat/func-slow/lane_pins.csv`` (md5 ``b15602c4bbcec76f3709171d0cc98a42``)
-* ``build/timing/flat/func-fast/lane_pins.csv`` (md5 ``d6f14ada8eb54f16d7ce562318e41d83``)
-* ``build/signoff/cte_lane/layout/final.v`` (md5 ``fea28e7821739c2b077a66757aa497db``)
-* ``build/signoff/cte_top/layout/final.v`` (md5 ``e23912af3e4d74b54ec91fd6cd41fcfe``)
-* ``build/signoff/cte_lane/parasitics/fast_1p32V_m40C.spef`` (md5 ``c88971fed2d2bab301a0b39c89990323``)
-* ``build/signoff/cte_lane/parasitics/slow_1p08V_125C.spef`` (md5 ``e0540f33bebf8727cdce7f3a28100ef1``)
-* ``build/signoff/cte_top/parasitics/fast_1p32V_m40C.spef`` (md5 ``6b1b50aef6263d69b8e28385d3ac73f1``)
-* ``build/signoff/cte_top/parasitics/slow_1p08V_125C.spef`` (md5 ``bf3565b55cf145f2fe5acd6baabbc36e``)
+* ``build/timing/flat/func-slow/lane_pins.csv`` (md5 ``484711823e9811461a551f777c1e5ab1``)
+* ``build/timing/flat/func-fast/lane_pins.csv`` (md5 ``0f25c794547974755eb28f00a9785cb8``)
+* ``build/signoff/cte_lane/layout/final.v`` (md5 ``355158bc5c8a9dee2c79a23b566eebd7``)
+* ``build/signoff/cte_top/layout/final.v`` (md5 ``3de52bedddaeab8ee2bf91ec302be025``)
+* ``build/signoff/cte_lane/parasitics/fast_1p32V_m40C.spef`` (md5 ``cbe9c43795e75ee56dfa1b6124f8d192``)
+* ``build/signoff/cte_lane/parasitics/slow_1p08V_125C.spef`` (md5 ``3e093e59e48d3d12fd11747517d25f6c``)
+* ``build/signoff/cte_top/parasitics/fast_1p32V_m40C.spef`` (md5 ``5de927e0c903c46490ce8b67ce7bcd5a``)
+* ``build/signoff/cte_top/parasitics/slow_1p08V_125C.spef`` (md5 ``2609361a6d91e6f42eed843a27e3a4cd``)
 * ``constraints/cte_top_func.sdc`` (md5 ``7b4dc186f447782c2513f3dd64ac46a1``)
 * ``constraints/cte_lane_func.sdc`` (md5 ``0abf7d88edeef4382e657ef3361c8c9f``)
 
@@ -74,18 +76,18 @@ Budgets and slacks
      - 0.278
      - 0.738
      - 0.035
-     - 1.475
-     - 0.353
-     - 0.971
-     - 0.589
+     - 2.297
+     - 1.079
+     - 0.992
+     - 0.453
      - 0.577
      - 0.980
      - 0.933
      - 1.227
-     - 0.522
-     - 0.866
-     - 0.904
-     - 1.117
+     - 0.335
+     - 0.682
+     - 0.940
+     - 1.175
    * - ``in_data``
      - input
      - 128
@@ -95,18 +97,18 @@ Budgets and slacks
      - 1.966
      - 2.577
      - 1.857
-     - 3.400
-     - 2.491
-     - 2.909
-     - 2.374
+     - 3.246
+     - 2.631
+     - 3.006
+     - 2.322
      - 0.444
      - 0.686
      - 0.479
      - 0.705
-     - 0.248
-     - 0.535
-     - 0.400
-     - 0.646
+     - 0.239
+     - 0.454
+     - 0.321
+     - 0.533
    * - ``in_ready``
      - output
      - 1
@@ -116,18 +118,18 @@ Budgets and slacks
      - 1.042
      - 0.678
      - 0.943
-     - 2.741
-     - 0.634
-     - 0.536
-     - 0.507
+     - 2.888
+     - 1.150
+     - 1.143
+     - 1.348
      - 0.571
      - 1.124
      - 1.299
      - 1.463
-     - 0.703
-     - 1.317
-     - 1.361
-     - 1.554
+     - 0.692
+     - 1.215
+     - 1.309
+     - 1.437
    * - ``out_valid``
      - output
      - 1
@@ -137,18 +139,18 @@ Budgets and slacks
      - 3.448
      - 0.139
      - 1.166
-     - 2.863
-     - 3.699
-     - 0.795
-     - 1.583
+     - 3.236
+     - 4.056
+     - 1.172
+     - 2.043
      - 1.103
      - 0.496
      - 1.859
      - 1.489
-     - 0.970
-     - 0.513
-     - 1.707
-     - 1.421
+     - 0.955
+     - 0.652
+     - 1.633
+     - 1.327
    * - ``out_data``
      - output
      - 128
@@ -158,18 +160,18 @@ Budgets and slacks
      - 6.774
      - 5.540
      - 6.450
-     - 4.767
-     - 5.620
-     - 4.814
-     - 5.763
+     - 4.273
+     - 5.124
+     - 5.045
+     - 5.677
      - 0.055
      - 0.159
      - 0.162
      - 0.229
-     - 0.511
-     - 0.526
-     - 0.348
-     - 0.407
+     - 0.569
+     - 0.551
+     - 0.400
+     - 0.474
    * - ``out_ready``
      - input
      - 1
@@ -179,18 +181,18 @@ Budgets and slacks
      - 4.179
      - 0.408
      - 1.956
-     - 3.638
-     - 4.655
-     - 0.625
-     - 2.109
+     - 2.741
+     - 4.399
+     - 0.855
+     - 1.921
      - 0.979
      - 0.555
      - 1.839
      - 1.348
-     - 0.934
-     - 0.589
-     - 1.950
-     - 1.511
+     - 1.173
+     - 0.635
+     - 1.921
+     - 1.560
    * - ``bin_valid``
      - input
      - 1
@@ -200,18 +202,18 @@ Budgets and slacks
      - 4.218
      - 0.776
      - 2.098
-     - 3.428
-     - 5.008
-     - 1.223
-     - 2.586
+     - 3.788
+     - 5.189
+     - 1.312
+     - 2.571
      - 1.019
      - 0.505
      - 1.743
      - 1.279
-     - 0.897
-     - 0.351
-     - 1.772
-     - 1.277
+     - 0.691
+     - 0.169
+     - 1.578
+     - 1.147
    * - ``bin_data``
      - input
      - 160
@@ -221,18 +223,18 @@ Budgets and slacks
      - 5.370
      - 5.867
      - 6.062
-     - 5.936
-     - 6.476
-     - 6.384
-     - 6.221
+     - 5.069
+     - 5.742
+     - 6.388
+     - 6.457
      - 0.434
      - 0.583
      - 0.374
      - 0.488
-     - 0.283
-     - 0.284
-     - 0.396
-     - 0.476
+     - 0.288
+     - 0.181
+     - 0.373
+     - 0.350
    * - ``mag_valid``
      - output
      - 1
@@ -242,17 +244,17 @@ Budgets and slacks
      - no path
      - 6.476
      - no path
-     - 4.484
+     - 4.825
      - no path
-     - 6.240
+     - 6.622
      - no path
      - 0.489
      - no path
      - 0.538
      - no path
-     - 0.900
+     - 0.398
      - no path
-     - 0.614
+     - 0.506
      - no path
    * - ``mag_data``
      - output
@@ -263,18 +265,18 @@ Budgets and slacks
      - 7.383
      - 6.617
      - 6.634
-     - 6.588
-     - 6.711
-     - 6.319
-     - 6.728
+     - 6.195
+     - 6.807
+     - 6.353
+     - 6.776
      - 0.098
      - 0.061
      - 0.357
      - 0.210
-     - 0.365
-     - 0.440
-     - 0.300
-     - 0.164
+     - 0.257
+     - 0.392
+     - 0.287
+     - 0.186
    * - ``ctl_start``
      - input
      - 1
@@ -284,18 +286,18 @@ Budgets and slacks
      - 5.186
      - 2.704
      - 1.291
-     - 6.188
-     - 5.114
-     - 3.992
-     - 2.587
+     - 5.413
+     - 5.136
+     - 3.256
+     - 2.654
      - 1.026
      - 0.843
      - 1.653
      - 2.093
-     - 0.492
-     - 0.746
-     - 1.320
-     - 1.721
+     - 0.690
+     - 0.724
+     - 1.459
+     - 1.668
    * - ``ctl_stop``
      - input
      - 1
@@ -305,18 +307,18 @@ Budgets and slacks
      - 5.920
      - 1.489
      - 2.215
-     - 5.377
-     - 6.539
-     - 2.460
-     - 3.311
+     - 4.489
+     - 6.163
+     - 1.251
+     - 2.236
      - 0.995
      - 0.677
      - 2.322
      - 2.076
-     - 0.929
-     - 0.453
-     - 1.996
-     - 1.705
+     - 1.127
+     - 0.506
+     - 2.269
+     - 1.981
    * - ``ctl_frames``
      - input
      - 16
@@ -326,18 +328,18 @@ Budgets and slacks
      - 5.277
      - 0.690
      - 1.404
-     - 4.460
-     - 5.513
-     - 1.785
-     - 2.691
+     - 4.695
+     - 5.867
+     - 1.426
+     - 2.277
      - 0.754
      - 0.314
      - 1.662
      - 1.198
-     - 0.700
-     - 0.258
-     - 1.581
-     - 1.157
+     - 0.640
+     - 0.223
+     - 1.583
+     - 1.109
    * - ``ctl_busy``
      - output
      - 1
@@ -347,18 +349,18 @@ Budgets and slacks
      - 6.774
      - 3.851
      - 4.485
-     - 4.714
-     - 6.248
-     - 3.758
-     - 4.237
+     - 5.359
+     - 6.771
+     - 3.752
+     - 4.700
      - 0.895
      - 0.387
      - 1.686
      - 1.289
-     - 1.224
-     - 0.648
-     - 1.739
-     - 1.409
+     - 1.071
+     - 0.570
+     - 1.661
+     - 1.367
    * - ``ctl_done``
      - output
      - 1
@@ -368,18 +370,18 @@ Budgets and slacks
      - 6.409
      - 3.347
      - 3.916
-     - 3.800
-     - 5.949
-     - 2.853
-     - 3.837
+     - 4.625
+     - 6.282
+     - 2.903
+     - 4.115
      - 1.007
      - 0.541
      - 1.657
      - 1.398
-     - 1.336
-     - 0.745
-     - 1.808
-     - 1.442
+     - 1.109
+     - 0.675
+     - 1.773
+     - 1.385
    * - ``rst_n``
      - input
      - 1
@@ -389,17 +391,17 @@ Budgets and slacks
      - 3.059
      - 5.228
      - 5.791
-     - 1.311
-     - 2.560
-     - 5.748
-     - 6.091
+     - 1.782
+     - 3.400
+     - 5.546
+     - 6.064
      - 1.987
      - 1.640
      - 0.785
      - 0.641
-     - 2.545
-     - 2.007
-     - 0.846
-     - 0.767
+     - 2.302
+     - 1.673
+     - 0.832
+     - 0.698
 
 The same figures are in ``budget_table.csv``.

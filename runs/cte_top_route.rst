@@ -874,3 +874,61 @@ With ``SPARES=0`` the changed clock tree step, ECO and tie step rebuild release 
 in the clean clone of ``e8cc41d``, with these scripts copied in, the top from its clock tree
 through the ECO gave ``4_cts`` ``970df2b6``, ECO DEF ``be3d821f``, netlist ``81417b13`` and
 database ``8c344f05``, and the lane's ECO ``9a2f9c21``, all equal to release 1.0.
+
+Late gates counted from the strip's median
+------------------------------------------
+
+The clock tree step (``flow/cte_top/cts.tcl``) moves a gate whose registers come in late
+ahead of its strip's entry. It had counted that lateness from the target alone. With the
+lane's registers 0.124 ns later, the target moved to 3.765 ns, the north strip's median
+branch lay 0.39 ns before it, and no gate was more than 0.25 ns after it, so none moved. The
+entry then delayed the whole strip by 0.43 ns to bring its median to the target, and the
+bin stage's gate with it, to 0.31 ns after the target. A branch's lateness now counts from
+the strip's median where the entry will delay the strip (median more than 0.25 ns before
+the target), and from the target elsewhere (``FLW-0936``). With ``SPARES=0`` the step
+decides as before: from the same placement of the clean clone of ``e8cc41d`` it gave
+``4_cts`` ``970df2b6``, release 1.0's database.
+
+The ECO's tie step now puts each spare tie more than 10 um from its spare on the free site
+nearest the spare within 24 um (the check's limit is 25 um); where none is free, the tie
+takes the place of the nearest ordinary tie cell within reach, or else of the nearest logic
+cell off the clock tree at least as wide, and that cell is legalized and routed again with
+the ECO's new cells and timed by its repair rounds (``flow/common/spare_ties.tcl``). On the
+second top's routed database this placed 40 ties on free sites and 2 in place of logic
+cells (a ``sg13g2_mux4_1`` and a ``sg13g2_buf_2``), where no site within 20 um of group
+``north_07`` was free; the step had left those two to legalization before.
+
+The top was rebuilt from synthesis in the work tree (``make top-eco SPARES=1``, 00:15 to
+01:08 UTC on 2026-12-26) on the lane with spares whose sign-off was rerun on its present GDS
+(``runs/lane_route.rst``). The tree step counted late gates from 3.372 ns in the north strip
+and 3.227 ns in the south, moved four gates ahead of their entry (the bin stage's and the
+column stage's among them), and then gave early branches 127 delay cells of their own (15
+at release 1.0, where the north strip's median met the target and the south entry took 3);
+no entry was delayed, since with the four gates on their own buffers the north median came
+within 0.25 ns of the target. At
+the tree step, on placement parasitics at slow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flops, slow, tree step
+     - release 1.0
+     - second top with spares
+     - this top
+   * - north strip
+     - 3.297 to 3.929 ns
+     - 3.598 to 4.299 ns
+     - 3.500 to 3.987 ns
+   * - south strip
+     - 3.552 to 3.850 ns
+     - 3.678 to 3.973 ns
+     - 3.678 to 3.973 ns
+   * - bin registers, latest
+     - 3.790 ns
+     - 4.299 ns
+     - 3.987 ns
+
+The ECO's tie step placed 38 ties on free sites and 4 in place of other cells, none left to
+legalization; 34 nets that detour round a lane got buffers; round 1 read -0.486 ns setup
+and -0.262 ns hold on its extraction, and round 2 +0.340 ns and +0.051 ns, where the rounds
+stop (hold target 0.04 ns).

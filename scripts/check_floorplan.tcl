@@ -153,8 +153,12 @@ proc trace_chain {block port} {
   return [list "open after [llength $flops] flops" $flops]
 }
 
-proc scan_flops {block} {
-  return [lmap inst [$block getInsts] {expr {[$inst findITerm SCD] ne "NULL" ? $inst : [continue]}}]
+# Scan flops of the design; spare flops (instance names spare_*) stay out of
+# the chains by design (design plan, section Spare cells), and are counted apart
+proc scan_flops {block {spares 0}} {
+  return [lmap inst [$block getInsts] {
+    expr {[$inst findITerm SCD] ne "NULL" && [string match spare_* [$inst getName]] == $spares ? $inst : [continue]}
+  }]
 }
 
 # A synchronizer's first stage: its data input comes straight from a flop on another clock
@@ -193,11 +197,17 @@ proc check_chains {level block ins outs clocks} {
   }
   set total [llength [scan_flops $block]]
   set unique [llength [lsort -unique $chained]]
-  if {$unique != $total || [llength $chained] != $total} {
+  set spares [scan_flops $block 1]
+  set stitched [llength [lmap flop $spares {expr {$flop in $chained ? $flop : [continue]}}]]
+  if {$stitched > 0} {
+    lappend faults "$stitched spare flops in the chains"
+  }
+  if {$unique != $total + $stitched || [llength $chained] != $total + $stitched} {
     lappend faults "$unique of $total scan flops in the chains, [llength $chained] places"
   }
+  set apart [expr {[llength $spares] ? ", [llength $spares] spare flops outside them" : ""}]
   report "$level scan chains" [expr {[llength $faults] == 0}] \
-    [expr {[llength $faults] ? [join $faults {; }] : "[llength $ins] chains, $total flops, one clock each"}]
+    [expr {[llength $faults] ? [join $faults {; }] : "[llength $ins] chains, $total flops, one clock each$apart"}]
 }
 
 # Supply straps by layer, and whether any lies over one of the boxes

@@ -30,18 +30,45 @@ utl::info FLW 984 [format "lane clock pins %.3f to %.3f ns, lane registers %.3f 
                      $lanes_earliest $lanes_latest $lane_latency $target]
 
 # Late branches
-# A gate whose registers come in more than TOP_TRIM_NS after the target (a
-# wide tree, such as the bin stage's) leaves the strip's gate tree and takes
-# its clock from a buffer of its own on the strip's node, ahead of the entry.
+# A gate whose registers come in more than TOP_TRIM_NS after where the
+# strip's entry will put them (a wide tree, such as the bin stage's) leaves
+# the strip's gate tree and takes its clock from a buffer of its own on the
+# strip's node, ahead of the entry. The entry below delays a strip whose
+# median branch is more than TOP_TRIM_NS early until that median meets the
+# target, and every branch with it, so a branch's lateness counts from the
+# median there and from the target elsewhere. Counted from the target alone,
+# the second top with spares (lane registers 0.12 ns later, so a later
+# target) promoted no gate; the north entry's 0.43 ns then took the bin
+# stage's gate to 0.31 ns after the target, and its registers failed port
+# skew (0.588 ns at slow).
 set branches [top_branches]
+set references {}
+foreach strip {north south} {
+  set middles {}
+  dict for {branch sinks} $branches {
+    if {[llength $sinks] > 0 && [top_strip_of_pin [get_pins $branch]] eq $strip} {
+      lappend middles [top_middle $sinks]
+    }
+  }
+  set reference $target
+  if {[llength $middles] > 0} {
+    set median [lindex [lsort -real $middles] [expr {[llength $middles] / 2}]]
+    if {$target - $median > $::env(TOP_TRIM_NS)} {
+      set reference $median
+    }
+  }
+  dict set references $strip $reference
+  utl::info FLW 936 [format "%s strip: late gates counted from %.3f ns at slow" $strip $reference]
+}
 set promoted 0
 dict for {branch sinks} $branches {
   set pin [get_pins $branch]
   if {[llength $sinks] == 0 || [string match "${::top_free}_*" $branch]} {
     continue
   }
-  if {[top_middle $sinks] - $target > $::env(TOP_TRIM_NS)} {
-    set node [[ord::get_db_block] findNet [dict get $::top_node_nets [top_strip_of_pin $pin]]]
+  set strip [top_strip_of_pin $pin]
+  if {[top_middle $sinks] - [dict get $references $strip] > $::env(TOP_TRIM_NS)} {
+    set node [[ord::get_db_block] findNet [dict get $::top_node_nets $strip]]
     set early_net [lane_place_buffer clock_early_[incr promoted] $::lane_branch_buffer $node {*}[lane_pin_centre [list $pin]]]
     lane_move_pins [list $pin] $early_net
   }

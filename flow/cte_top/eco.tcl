@@ -35,10 +35,11 @@ estimate_parasitics -placement
 global_route -start_incremental
 
 # Spare tie cells that placement pushed away from their spares move back
-# beside them, and are legalized with the ECO's new cells.
+# to free sites beside them; one that finds none is legalized with the ECO's
+# new cells.
 source $::env(COMMON_FLOW_DIR)/spares.tcl
 source $::env(COMMON_FLOW_DIR)/spare_ties.tcl
-foreach tie [spare_ties_home 10] {
+foreach tie [spare_ties_home 10 24] {
   dict unset masters_before [$tie getName]
 }
 
