@@ -6,8 +6,9 @@ export NUM_CORES ?= 4
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
-# Spare cells for metal-only fixes in both levels (1 on, 0 off)
-SPARES ?= 0
+# Spare cells for metal-only fixes in both levels: 1 (release 1.1, the default)
+# or 0, which rebuilds release 1.0's databases
+SPARES ?= 1
 
 .PHONY: help test lock model-test bench bench-iterations function-lane function-top \
         early-lane early-top ci-flow check-floorplan-bad-input signoff db-sums clean

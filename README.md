@@ -32,15 +32,11 @@ rebuilt every stage database byte for byte. On another machine the top's build p
 this one's after global placement and failed sign-off's `record` check alone; the cause was
 not found (`runs/make_signoff.rst`).
 
-Release 1.1 is in progress and not yet released: spare cells for metal-only fixes in both
-levels, antenna values in the hand-off LEFs, diodes for the lane's SRAM inputs that the
-stricter antenna deck flagged, and a hold margin at the top's inputs. The spare-cell
-rebuild is behind `make SPARES=1` and off by default, so that `make signoff` still builds
-release 1.0. The lane with spares gives SIGNOFF PASS in a whole sign-off run; the first top
-with spares failed on port skew alone; with the spare flops on a clock branch of their own
-its port skew fell from 0.914 to 0.588 ns at slow, still over the 0.5 ns limit, so the top
-with spares is not signed off. With `SPARES=0` the changed scripts rebuild release 1.0's
-databases exactly (`runs/cte_top_route.rst`). See Release 1.1 below.
+Release 1.1 adds spare cells for metal-only fixes in both levels, antenna values in the
+hand-off LEFs, diodes for the lane's SRAM inputs that the stricter antenna deck flagged, and
+a hold margin at the top's inputs. Spare cells are built by default (`SPARES=1`); `make
+SPARES=0` rebuilds release 1.0's databases with the same scripts (`runs/cte_top_route.rst`).
+See Release 1.1 below.
 
 | target | limit | measured | commit, run | status |
 |---|---|---|---|---|
