@@ -148,11 +148,12 @@ with the core, from ``rst_n`` or a reset that covers it, because the block count
 boundaries from the start of a run and has no frame marker. ``rst_n`` must then also be
 long enough for both FFTs.
 
-The clock is 3.896 ns late at the latest sink (``u_lane1/u_read.capture_data[118]``), and
-at most 3.873 ns at the top's own flops, at the slow corner with the 5% late derate, against
-the specification's 5.1 ns from the pin (fast corner 1.776 ns). These figures come from
-flat timing of both levels with their extracted parasitics, in the run record *Flat timing
-across both levels*, section Final views after the gate copies.
+The clock is 4.071 ns late at the latest sink
+(``u_lane1/u_magnitude.g_word[1].u_cordic.sample_i[17]``), and at most 4.005 ns at the top's
+own flops, at the slow corner with the 5% late derate, against the specification's 5.1 ns
+from the pin (fast corner 1.812 ns). These figures come from ``make clock-insertion`` on
+the final views of both levels with spares and their extracted parasitics (databases of
+``f8f98df``, run record *Project checks on the final netlists*, section Checks on the build with spares).
 
 Port budgets
 ------------
@@ -378,26 +379,26 @@ is not counted.
      - idle
      - sustained
    * - standard cells, internal
-     - 4.779
-     - 124.643
+     - 7.195
+     - 127.217
    * - standard cells, switching
-     - 2.458
-     - 80.245
+     - 3.808
+     - 81.821
    * - standard cells, leakage
-     - 0.149
-     - 0.147
+     - 0.152
+     - 0.150
    * - standard cells, all
-     - 7.385
-     - 205.036
+     - 11.155
+     - 209.188
    * - of which clock tree
-     - 5.810
-     - 62.414
+     - 8.931
+     - 65.914
    * - SRAMs (16)
      - 0.061
      - 113.126
    * - total
-     - 7.446
-     - 318.161
+     - 11.216
+     - 322.314
 
 .. list-table:: Power by instance at the slow corner (1.08 V, 125 C), mW
    :header-rows: 1
@@ -410,46 +411,46 @@ is not counted.
      - of which clock tree
      - sustained SRAMs
    * - ``u_lane0``
-     - 0.861
-     - 0.602
+     - 1.544
+     - 1.147
      - 0.015
-     - 35.972
-     - 11.795
+     - 36.805
+     - 12.477
      - 28.282
    * - ``u_lane1``
-     - 0.861
-     - 0.602
+     - 1.544
+     - 1.147
      - 0.015
-     - 36.016
-     - 11.795
+     - 36.842
+     - 12.477
      - 28.282
    * - ``u_lane2``
-     - 0.861
-     - 0.602
+     - 1.544
+     - 1.147
      - 0.015
-     - 36.071
-     - 11.795
+     - 36.928
+     - 12.477
      - 28.282
    * - ``u_lane3``
-     - 0.861
-     - 0.602
+     - 1.544
+     - 1.147
      - 0.015
-     - 36.109
-     - 11.795
+     - 36.993
+     - 12.477
      - 28.280
    * - top's own logic
-     - 3.943
-     - 3.403
+     - 4.978
+     - 4.343
      - none
-     - 60.868
-     - 15.234
+     - 61.620
+     - 16.005
      - none
    * - all
-     - 7.385
-     - 5.810
+     - 11.155
+     - 8.931
      - 0.061
-     - 205.036
-     - 62.414
+     - 209.188
+     - 65.914
      - 113.126
 
 .. list-table:: Windows of the bench's runs
@@ -471,17 +472,17 @@ is not counted.
      - 3,584
      - 100.0%
 
-Idle standard-cell power is 3.6% of the sustained figure, against the specification's limit
-of 15%. Every figure above was made by ``make power-report`` at commit ``f0fd13c``, on the
+Idle standard-cell power is 5.3% of the sustained figure, against the specification's limit
+of 15%. Every figure above was made by ``make power-report`` at commit ``b90fc70``, on the
 netlists of these databases and the parasitics extracted beside them:
 
-* ``build/cte_top/eco/6_final.odb`` (md5 ``8c344f05``)
-* ``build/cte_lane/eco/6_final.odb`` (md5 ``9a2f9c21``)
-* ``build/cte_top/eco/6_final.spef`` (md5 ``68dbea5e``)
-* ``build/cte_lane/eco/6_final.spef`` (md5 ``906d1256``)
+* ``build/cte_top/eco/6_final.odb`` (md5 ``94444d7a``)
+* ``build/cte_lane/eco/6_final.odb`` (md5 ``f5d0cf4f``)
+* ``build/cte_top/eco/6_final.spef`` (md5 ``9486fe41``)
+* ``build/cte_lane/eco/6_final.spef`` (md5 ``7a409a79``)
 
 The idle-power check of the same run, at the typical corner, printed ``IDLE-POWER PASS: idle
-8.894 mW is 3.6% of the workload's 243.812 mW (limit 15%, typical corner, final top and
+13.847 mW is 5.6% of the workload's 249.220 mW (limit 15%, typical corner, final top and
 final lane netlists, parasitics: top, lanes)``.
 
 .. end power-report table
@@ -495,13 +496,16 @@ draws no power, or when the idle share is over the limit.
 Spare cells
 -----------
 
-Each level carries spare cells for a metal-only fix, built with ``make SPARES=1``. They
+Each level carries spare cells for a metal-only fix (release 1.1; ``make SPARES=0``
+rebuilds release 1.0 without them). They
 come in groups of ten: two ``sg13g2_inv_2``, a ``sg13g2_nand2_2``, a ``sg13g2_nor2_2``, a
 ``sg13g2_a21oi_2``, a ``sg13g2_o21ai_1``, a ``sg13g2_mux2_2``, a ``sg13g2_xor2_1`` and two
 ``sg13g2_sdfrbpq_1`` scan flops. Each spare has its own ``sg13g2_tielo`` beside it, which
 holds every input low, so the flops sit in reset. Outputs are open, and the flops' clock pins
 are on the clock tree. A fix cuts a spare's inputs from its tie cell and wires them and the
-output in metal. The spare flops are not on a scan chain.
+output in metal. The spare flops are not on a scan chain. The spare flops are clocked in
+idle, which with the top's clock delay cells raised the idle share from 3.6% to 5.6% at the
+typical corner (``make idle-power`` on the databases of ``f8f98df``).
 
 .. list-table::
    :header-rows: 1
@@ -576,9 +580,10 @@ Hand-off views
 Open items
 ----------
 
-The block is signed off: both levels give SIGNOFF PASS in their release runs (commit
-``f0fd13c``, run record *Release runs*), with no pending sign-off item, and flat timing
-passes in all four contexts. What stays open outside sign-off:
+The block is signed off: both levels give SIGNOFF PASS in their release runs of release 1.1
+(commit ``b90fc70``, run record *Release runs*, section Release 1.1), with no pending
+sign-off item, and flat timing passes in all four contexts. What stays open outside
+sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -586,15 +591,14 @@ passes in all four contexts. What stays open outside sign-off:
 
    * - item
      - figure
-   * - antennas inside the lane, stricter deck
-     - the stricter antenna deck of the sign-off tool's notes finds three gates inside the
-       lane over a ratio of 220 (263.9 at most), from the lane's own wiring, in the lane's
-       GDS alone as in the top's; none at a pin edge, none in the top's logic
    * - fill and density
      - no metal or active fill is drawn in either level, and sign-off notes that density was
        not checked; the chip's fill step must cover the block and check density
-   * - hold at three top inputs
-     - ``bin_data[626]``, ``[615]`` and ``[620]`` into ``u_bins`` meet hold by +0.004,
-       +0.026 and +0.045 ns at the fast corner against the budget of ``bin_data`` (at least
-       0.0 ns after the reference register); a driver that meets that budget exactly leaves
-       no margin
+   * - antennas, stricter deck
+     - the stricter antenna deck of the sign-off tool's notes finds no gate over 220 on the
+       top's GDS with the lanes merged; two gates of the top's logic near its north edge
+       reach 200.8 and 203.8, which the notes let stand (release 1.0: three gates inside the
+       lane over 220, now mended by diodes at the SRAM inputs)
+   * - idle power
+     - 5.6% of the workload's power at the typical corner (limit 15%), up from 3.6%: the 272
+       spare flops and the top's 129 clock delay cells are clocked in idle

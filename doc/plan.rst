@@ -782,7 +782,8 @@ Since spares are added after synthesis, the synthesized netlist does not contain
 They reach no output and no register, so sign-off's ``equiv`` and ``rtl`` checks match the
 design's registers without them. A trial on the lane's release 1.0 database with all its
 spares added passed ``structure``, ``equiv`` and ``rtl`` with no ``[[allow]]`` entry. The
-spares are built when ``make`` is given ``SPARES=1``, and ``make spare-check`` finds each
+spares are built by default from release 1.1 (``SPARES=1``; ``SPARES=0`` leaves them out
+and rebuilds release 1.0), and ``make spare-check`` finds each
 planned spare in the final database of both levels, placed in its region, with its inputs
 on its own tie cell, its outputs unloaded and its flops on the clock tree.
 

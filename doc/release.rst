@@ -1,6 +1,9 @@
 Fennimore-CTE release 1.0
 =========================
 
+Release 1.1, which adds spare cells, follows this one (*Fennimore-CTE release 1.1*);
+``make SPARES=0`` at its commit rebuilds the databases described here.
+
 Fennimore-CTE is the range-Doppler corner-turn engine of an in-cabin radar processor, in
 IHP SG13G2 at 100 MHz: four copies of the hardened lane ``cte_lane`` inside the top
 ``cte_top``, with 16 two-port SRAMs. Release 1.0 is the whole implementation repository,

@@ -422,4 +422,56 @@ puts a diode beside each SRAM input that comes within 5% of a ratio of 200 with 
 own metal counted (``runs/lane_route.rst``, Rebuild with spare cells), 19:33 to 19:37 UTC on
 2026-12-25 (KLayout, two threads): the report database holds no marker, so no gate is over
 200. On the release 1.0 lane the deck found 16 polygons over 200 and 6 over 220 (three
-gates, 263.9 at most). The top's GDS with this lane has not been run through the deck yet.
+gates, 263.9 at most). The top's GDS with this lane is in the next section.
+
+Stricter antenna deck on the top with spares
+--------------------------------------------
+
+The same edited deck on the top's ECO GDS of ``f8f98df`` (``make top-eco SPARES=1``, the
+lane's GDS merged in), 01:02 to 01:21 UTC on 2026-12-26, KLayout, two threads: 4 gate
+polygons over 200 and none over 220, two gates of the top's own logic in the north strip
+near the die's north edge (203.8 at (2120.3, 2790.2) and 200.8 at (2011.8, 2790.2)); none in a
+lane. Release 1.0's top had 22 polygons over 200 and 6 over 220, all six the lane's. The
+deck's notes let a ratio up to 220 stand; the two gates were not mended.
+
+Checks on the build with spares
+-------------------------------
+
+The project's own checks on the databases of ``f8f98df`` (lane ECO of 21:29 UTC on
+2026-12-25, top of ``make top-eco SPARES=1``), in the work tree, 01:10 to 01:50 UTC on
+2026-12-26:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make four-state``
+     - FOUR-STATE PASS: 26 control outputs known after reset
+   * - ``make scan-flush``
+     - PASS: lane 4 chains (2,658 flops, 761 shift cycles), top 21 chains (15,445 flops
+       with the lanes', 1,273 shift cycles); the spare flops are on no chain
+   * - ``make idle-power``
+     - IDLE-POWER PASS: 13.847 mW idle, 5.6% of the workload's 249.220 mW (typical corner;
+       limit 15%). Release 1.0: 8.904 mW, 3.6%. By group, idle clock power rose from 7.058
+       to 10.850 mW and sequential from 1.820 to 2.981 mW: the 272 spare flops (58 in each
+       lane, 40 in the top) are clocked in idle, as their plan wants, and the top's tree
+       carries 129 delay cells on its branches and entries where release 1.0 had 18. By part
+       at slow (``runs/power.rst``), each lane rose by 0.683 mW and the top's own logic by
+       1.035 mW.
+   * - ``make flat-timing``
+     - PASS in all four contexts: func/slow setup +0.384 ns, hold +0.034 ns (fast, inside
+       each lane); shift/slow +1.404 ns, shift/fast +6.394 ns
+   * - ``make clock-insertion``
+     - PASS in all four contexts, latest 4.071 ns (``u_lane1``, func, slow; limit 5.1 ns)
+   * - ``make budget-table``
+     - written (``runs/budget_table.rst``); lane-pin hold at least +0.169 ns
+   * - ``make check-floorplan``
+     - 18 of 18 pass, after a change: the scan-chain item counted the spare flops as scan
+       flops missing from the chains (2,658 of 2,716 in the lane, 4,813 of 4,853 in the
+       top) and failed. The design plan keeps spare flops off the chains, so the item now
+       counts them apart ("58 spare flops outside them") and fails when one is in a chain;
+       ``make check-floorplan-bad-input`` stitches a spare flop into the lane's first chain
+       and sees it fail ("1 spare flops in the chains").
+   * - ``make spare-check``
+     - SPARE-CHECK PASS at both levels (290 and 200 spares)

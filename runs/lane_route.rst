@@ -1,5 +1,5 @@
 Lane clock tree, routing and sign-off
-====================================
+=====================================
 
 The lane was taken from the placed database (placed WNS +0.156 ns at slow,
 ideal clocks) to GDS with the targets below, each keeping its database under
@@ -478,3 +478,11 @@ one, as the trial in the design plan found. The stricter antenna deck (the edite
 the kit's deck described in ``runs/checks.rst``, KLayout, two threads, 19:33 to 19:37 UTC)
 on the new lane GDS reports no gate over 200, where the release 1.0 lane had 16 polygons
 over 200 and 6 over 220.
+
+The lane's ECO was run once more at 21:29 UTC with the same scripts. Its database and GDS
+are those that the tops with spares read, and the GDS's bytes differ from the one signed off
+above, so the top's LVS check found no sign-off of it. ``signoff run signoff/cte_lane.toml
+-j 4 --record`` on it (23:58 UTC on 2026-12-25 to 00:12 UTC on 2026-12-26, at ``95d294d``
+with the lane's flow files unchanged since): SIGNOFF PASS, 29 checks, with the same figures
+as above (setup +0.049 ns, hold +0.034 ns, cell area 410,865 um2, power 71.7 mW); these are
+the lane's rows of ``runs/signoff.csv`` since ``f8f98df``.

@@ -170,3 +170,29 @@ lane 35.97 to 36.11 mW of standard cells sustained, the top's own logic 60.868 m
 (limit 15%, slow corner (1.08 V, 125 C))``. The idle figure rose by 0.3 mW, all of it in the
 clock tree (5.512 to 5.810 mW); the tree step made 57 gate copies against 50, and the rise
 was not traced further. The sections above hold the earlier runs.
+
+Release 1.1, with spares
+------------------------
+
+``make power-report`` at ``b90fc70`` on the databases of ``f8f98df`` (02:33 to 02:39 UTC on
+2026-12-26, 337 s), slow corner: ``POWER-REPORT PASS: idle standard cells 11.155 mW are 5.3%
+of the sustained 209.188 mW``; the tables in the integration notes were rewritten from it.
+By part, against release 1.0 (idle standard cells, mW, of which the clock tree):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - release 1.0 idle
+     - release 1.1 idle
+   * - each lane
+     - 0.861 (clock 0.602)
+     - 1.544 (clock 1.147)
+   * - top's own logic
+     - 3.943 (clock 3.403)
+     - 4.978 (clock 4.343)
+
+Most of the rise is in the lanes (+2.73 mW for the four), whose only change is their 58
+spare flops each on the free branch of their tree; the top's own logic rose by 1.035 mW with
+its 40 spare flops and the 129 clock delay cells of its tree (18 at release 1.0). How the
+top's share divides between the two was not measured.

@@ -96,3 +96,97 @@ Top::
    N/A   faults       no [[fault]] is listed for this run
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS cte_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Release 1.1
+-----------
+
+``signoff run signoff/cte_lane.toml --release -j 3`` (01:52 to 02:04 UTC on 2026-12-26) and
+then ``signoff run signoff/cte_top.toml --release -j 7`` (02:04 to 02:16 UTC), one after the
+other since the top's ``levels`` and ``lvs`` checks read the lane's report, in the work tree
+at ``b90fc70`` (spare cells on by default), with only records and documents edited in the
+tree, on cores 8 to 14 beside the clean clone's ``make signoff`` on cores 0 to 7. The
+databases are the lane's ECO database with spares (``runs/lane_route.rst``, Rebuild with
+spare cells) and the top's of ``f8f98df`` (``runs/cte_top_route.rst``, Late gates counted
+from the strip's median), with ``signoff/pending`` empty. Both ``report.json`` files say
+``"release": true`` and ``"verdict": "PASS"``; ``record`` compared every figure with
+``runs/signoff.csv`` as written by the whole runs before them. The tool's notes on what a
+release run leaves out are those of release 1.0 above: the kit's extra DRC rules were not
+run at this size (the whole runs on the same databases ran them and passed: the lane's at
+23:58 UTC, the top's at 01:08 UTC, 2,473 s), density was not checked, and each level takes
+the one below as a black box.
+
+Lane::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 4 s
+   PASS  structure    6 of 6 items passed, 13 s
+   PASS  equiv        6 of 6 items passed, 31 s
+   PASS  placement    3 of 3 items passed, 114 s
+   PASS  crossings    2 of 2 items passed, 187 s
+   PASS  grid         7 of 7 items passed, 379 s
+   PASS  drc          3 of 3 items passed, 472 s
+   PASS  lvs          10 of 10 items passed, 474 s
+   PASS  bench        14 of 14 items passed, 510 s
+   PASS  coverage     3 of 3 items passed, 511 s
+   PASS  macros       7 of 7 items passed, 527 s
+   PASS  parasitics   3 of 3 items passed, 529 s
+   PASS  corners      12 of 12 items passed, 529 s
+   PASS  electrical   19 of 19 items passed, 529 s
+   PASS  slack        42 of 42 items passed, 529 s
+   PASS  routing      6 of 6 items passed, 574 s
+   PASS  antenna      1 of 1 items passed, 585 s
+   PASS  power        3 of 3 items passed, 590 s
+   PASS  rtl          6 of 6 items passed, 617 s
+   PASS  ir           2 of 2 items passed, 619 s
+   PASS  clocks       10 of 10 items passed, 639 s
+   PASS  exceptions   3 of 3 items passed, 639 s
+   PASS  constrained  19 of 19 items passed, 639 s
+   PASS  sdc          20 of 20 items passed, 640 s
+   PASS  gatesim      22 of 22 items passed, 658 s
+   PASS  mutants      2 of 2 items passed, 739 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS cte_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Top::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 2 s
+   PASS  structure    7 of 7 items passed, 26 s
+   PASS  equiv        6 of 6 items passed, 29 s
+   PASS  antenna      1 of 1 items passed, 51 s
+   PASS  grid         7 of 7 items passed, 100 s
+   PASS  crossings    8 of 8 items passed, 111 s
+   PASS  electrical   19 of 19 items passed, 120 s
+   PASS  parasitics   3 of 3 items passed, 120 s
+   PASS  slack        39 of 39 items passed, 121 s
+   PASS  corners      12 of 12 items passed, 122 s
+   PASS  bench        15 of 15 items passed, 170 s
+   PASS  macros       7 of 7 items passed, 171 s
+   PASS  placement    3 of 3 items passed, 172 s
+   PASS  coverage     3 of 3 items passed, 288 s
+   PASS  routing      6 of 6 items passed, 347 s
+   PASS  clocks       16 of 16 items passed, 366 s
+   PASS  constrained  19 of 19 items passed, 366 s
+   PASS  exceptions   3 of 3 items passed, 366 s
+   PASS  sdc          21 of 21 items passed, 368 s
+   PASS  power        4 of 4 items passed, 448 s
+   PASS  rtl          6 of 6 items passed, 502 s
+   PASS  ir           2 of 2 items passed, 527 s
+   PASS  lvs          10 of 10 items passed, 536 s
+   PASS  gatesim      22 of 22 items passed, 545 s
+   PASS  drc          3 of 3 items passed, 576 s
+   PASS  mutants      2 of 2 items passed, 678 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS cte_top: 31 passed; not applicable: frozen, rebuilt, faults

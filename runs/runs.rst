@@ -296,3 +296,53 @@ table give the tool's own lines, the diagnosis and what followed.
      - 0
      - 0
      - 652,035 (top)
+   * - lane
+     - rebuild with spare cells, whole sign-off (``lane_route.rst``, Rebuild with spare cells)
+     - 8d6e5e0
+     - sign-off
+     - +0.049
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 410,865
+   * - top
+     - first top with spares (``cte_top_route.rst``)
+     - 8d6e5e0
+     - sign-off
+     - +0.154
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - FAIL clocks: port skew 0.914 ns
+   * - top
+     - spare flops on their own branch (``cte_top_route.rst``)
+     - a83c9dc
+     - sign-off, stopped in DRC
+     - +0.032 (ECO extraction)
+     - 
+     - +0.052 (ECO extraction)
+     - 0
+     - 
+     - FAIL clocks: port skew 0.588 ns
+   * - lane
+     - sign-off rerun on the rewritten GDS, with record (``lane_route.rst``)
+     - 95d294d
+     - sign-off
+     - +0.049
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 410,865
+   * - top
+     - late gates counted from the strip's median, ties on free sites (``cte_top_route.rst``)
+     - f8f98df
+     - sign-off
+     - +0.384
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 664,555
