@@ -23,20 +23,18 @@ their slacks from ``runs/budget_table_first_set.csv`` (md5
 After rebudget
 --------------
 
-The after columns were made by ``make budget-table`` at commit ``95d294d``, with these
-design files changed or new in the working tree: ``flow/common/spare_ties.tcl``,
-``flow/cte_top/cts.tcl``, ``flow/cte_top/eco.tcl``. The netlists and parasitics were the
-final views from signoff, with propagated clocks.
+The after columns were made by ``make budget-table`` at commit ``46df718``. The netlists and
+parasitics were the final views from signoff, with propagated clocks.
 The inputs were:
 
 * ``build/timing/flat/func-slow/lane_pins.csv`` (md5 ``484711823e9811461a551f777c1e5ab1``)
 * ``build/timing/flat/func-fast/lane_pins.csv`` (md5 ``0f25c794547974755eb28f00a9785cb8``)
 * ``build/signoff/cte_lane/layout/final.v`` (md5 ``355158bc5c8a9dee2c79a23b566eebd7``)
 * ``build/signoff/cte_top/layout/final.v`` (md5 ``3de52bedddaeab8ee2bf91ec302be025``)
-* ``build/signoff/cte_lane/parasitics/fast_1p32V_m40C.spef`` (md5 ``cbe9c43795e75ee56dfa1b6124f8d192``)
-* ``build/signoff/cte_lane/parasitics/slow_1p08V_125C.spef`` (md5 ``3e093e59e48d3d12fd11747517d25f6c``)
-* ``build/signoff/cte_top/parasitics/fast_1p32V_m40C.spef`` (md5 ``5de927e0c903c46490ce8b67ce7bcd5a``)
-* ``build/signoff/cte_top/parasitics/slow_1p08V_125C.spef`` (md5 ``2609361a6d91e6f42eed843a27e3a4cd``)
+* ``build/signoff/cte_lane/parasitics/fast_1p32V_m40C.spef`` (md5 ``08b100f3e724463298f136f7e7c283ed``)
+* ``build/signoff/cte_lane/parasitics/slow_1p08V_125C.spef`` (md5 ``ded37b74e5ceb4caf2018ae440c34266``)
+* ``build/signoff/cte_top/parasitics/fast_1p32V_m40C.spef`` (md5 ``06adfe96c36fb322119ae085210613f3``)
+* ``build/signoff/cte_top/parasitics/slow_1p08V_125C.spef`` (md5 ``254f1db118bfaf1e8a44ddf352f0ca99``)
 * ``constraints/cte_top_func.sdc`` (md5 ``7b4dc186f447782c2513f3dd64ac46a1``)
 * ``constraints/cte_lane_func.sdc`` (md5 ``0abf7d88edeef4382e657ef3361c8c9f``)
 
