@@ -71,7 +71,7 @@ Figures from the builds with spares (`SPARES=1`, the default since b90fc70); the
 | item | target | measured | run | status |
 |---|---|---|---|---|
 | spare cells, lane | about 1 to 2% of logic cells, by region, tied, unloaded, flops on the clock tree | 29 groups, 290 spares (1.49% of 19,443), band 21, north corridor 3, south corridor 5; farthest logic cell 161.9, 218.8 and 163.5 um from a group (limits 200, 250, 200 um); cell area +9,888 um2 (410,865 um2), utilization 83.7% (83.1%); `SPARE-CHECK PASS` | lane ECO database, `make spare-check` (`runs/lane_route.rst`, Rebuild with spare cells) | met |
-| spare cells, top | as for the lane | 20 groups, 200 spares (1.92% of 10,400), north strip 16, south strip 4; farthest logic cell 484.3 and 460.8 um from a group (limit 500 um); cell area 664,555 um2 (652,035); `SPARE-CHECK PASS` | top of f8f98df, `make spare-check` (`runs/cte_top_route.rst`) | met |
+| spare cells, top | as for the lane | 20 groups, 200 spares (1.92% of 10,400), north strip 16, south strip 4; farthest logic cell 484.3 and 460.8 um from a group (limit 500 um); cell area 664,555 um2 (+12,520 um2, the spares and their ties about 5,880 um2), utilization 78.4% (78.2%), placed cells 29,019 (28,222); `SPARE-CHECK PASS` | top of f8f98df, `make spare-check` (`runs/cte_top_route.rst`) | met |
 | lane sign-off with spares | SIGNOFF PASS | release run: SIGNOFF PASS, 30 checks; setup +0.049 ns, hold +0.034 ns | `signoff run signoff/cte_lane.toml --release` at b90fc70 (`runs/release.rst`) | met |
 | top sign-off with spares | SIGNOFF PASS | release run: SIGNOFF PASS, 31 checks; port skew 0.216 ns slow (first tops with spares: 0.914 and 0.588 ns) | `signoff run signoff/cte_top.toml --release` at b90fc70 (`runs/release.rst`) | met |
 | stricter antenna deck | no gate over 220 | lane: none over 200 (release 1.0: 6 polygons over 220, 263.9 at most); top's GDS: none over 220, 4 over 200 (203.8 at most, top logic) | KLayout, edited kit deck (`runs/checks.rst`) | met |
