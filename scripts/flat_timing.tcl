@@ -60,6 +60,13 @@ foreach {check side} {setup max hold min} {
     -fields {slew cap fanout} -digits 3 > $reports/$check.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+# With no violator OpenSTA writes nothing, and the hand-off check refuses an
+# empty report (it may be a crash): say so in the report instead
+if {[file size $reports/electrical.rpt] == 0} {
+  set handle [open $reports/electrical.rpt w]
+  puts $handle "max slew, max capacitance, max fanout: no violators"
+  close $handle
+}
 check_setup -verbose > $reports/check_setup.rpt
 
 # Worst slack through each bit of every lane pin, for the budget table. Every
