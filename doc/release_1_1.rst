@@ -6,7 +6,8 @@ hardened lane ``cte_lane``, IHP SG13G2, 100 MHz) adds spare cells for metal-only
 both levels, writes antenna values into the hand-off LEFs, and takes up the thin items of
 release 1.0. This note describes the repository whose design, constraint and flow files are
 those of commit ``b90fc70``, where spare cells are built by default (``SPARES=1``); later
-commits change only records and documents. Every figure below names the commit and the run
+commits change records and documents, and in ``7fc62d0`` the flat timing script, which now
+writes a line into an electrical report that has no violators. Every figure below names the commit and the run
 that made it. The RTL is unchanged (frozen at ``900ecf4``), and so are the outlines and the
 lane's port budgets (the second set).
 
@@ -18,7 +19,12 @@ release 1.0 names (*Fennimore-CTE release 1.0*).
 Both levels are signed off with spares: ``signoff run signoff/NAME.toml --release`` gives
 SIGNOFF PASS for ``cte_lane`` (30 checks) and ``cte_top`` (31 checks) at ``b90fc70`` (run
 record *Release runs*, section Release 1.1), with no pending item. Flat timing across both
-levels passes in all four contexts. ``make signoff`` from a clean checkout of ``b90fc70`` had not finished when this note was written.
+levels passes in all four contexts. ``make signoff`` from a clean checkout of ``b90fc70`` at another path,
+with eight cores visible, passes every step, ``record`` and the spare check included, and
+rebuilds every stage database of the work tree byte for byte; ``make handoff`` there passes
+its check (47 files) once flat timing writes an empty electrical report as "no violators"
+(``7fc62d0``, a check script; run record *make signoff from a clean checkout*, section
+Release 1.1 at another path with eight cores visible).
 
 What changed
 ------------

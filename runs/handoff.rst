@@ -224,3 +224,22 @@ The 19 top inputs with a gate area of zero are the unused APB bits (``apb_paddr[
 Both targets pass, since the check fails on each bad input as it should. The values were
 read back by OpenROAD's LEF reader without warnings; no antenna checker at the chip level
 has read them.
+
+Release 1.1
+-----------
+
+``make handoff`` in the clean clone of ``b90fc70`` after its ``make signoff`` (run record
+*make signoff from a clean checkout*, section Release 1.1 at another path with eight cores
+visible), fast-forwarded to ``7fc62d0``, 04:36 to 04:40 UTC on 2026-12-26:
+
+::
+
+   handoff-check: antenna cte_lane/cte_lane.lef: 537 signal pins (316 input, 221 output, 0 inout), ANTENNAGATEAREA on 316 (0 zero), ANTENNADIFFAREA on 221 (169 zero)
+   handoff-check: antenna cte_top/cte_top.lef: 1926 signal pins (1229 input, 697 output, 0 inout), ANTENNAGATEAREA on 1229 (19 zero), ANTENNADIFFAREA on 756 (205 zero)
+   HANDOFF-CHECK PASS: 47 files, 304411929 bytes, as listed in build/handoff/MANIFEST.csv
+
+The first attempt at ``b90fc70`` failed on the four flat timing electrical reports, which
+were empty because no pin breaks an electrical limit in the build with spares;
+``7fc62d0`` writes "no violators" into such a report. The top's LEF counts
+``ANTENNADIFFAREA`` on 756 pins, more than its 697 outputs; which pins beyond the outputs
+carry it was not looked into.

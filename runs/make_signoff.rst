@@ -195,7 +195,7 @@ next rebuild by the ECO's hold target (``runs/cte_top_route.rst``), so that a re
 placement differs keeps the same margin against the limit.
 
 Release 1.0 rebuilt at another path with seven cores visible
------------------------------------------------------------
+------------------------------------------------------------
 
 ``make signoff`` ran in a fresh clone of ``e8cc41d`` (the release 1.0 design files, with the
 spare cells off by their default ``SPARES=0``) at ``/var/cache/fennimore-cte/clean_e8cc41d``,
@@ -224,3 +224,51 @@ top from ``1_synth`` ``f3dda3a9`` through ``3_4_place_resized`` ``5c5e0b97``, ``
 ``be3d821f`` and netlist ``81417b13``. On this machine the top rebuilds to the same database
 at another path, with another visible core count and in another environment; on the other
 machine it did not, and the cause stays open (section above).
+
+Release 1.1 at another path with eight cores visible
+----------------------------------------------------
+
+``make signoff`` ran in a fresh clone of ``b90fc70`` (release 1.1: spare cells on by
+default) at ``/var/cache/fennimore-cte/clean_b90fc70``, with ``build/`` a plain folder in the
+clone, under ``taskset -c 0-7`` (``nproc`` 8, where the work tree sees 15) and ``env -i``
+with an empty ``HOME``, from 01:52 to 04:35 UTC on 2026-12-26 (2 h 43 min), beside the work
+tree's release runs and checks on the other cores. It ended with exit code 0:
+
+::
+
+   SIGNOFF PASS cte_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS cte_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   FOUR-STATE PASS: 26 control outputs known after reset (24 s)
+   SCAN-FLUSH PASS: 4 chains, 761 shift cycles (lane, 22 s)
+   SCAN-FLUSH PASS: 21 chains, 1273 shift cycles (top, 72 s)
+   IDLE-POWER PASS: idle 13.847 mW is 5.6% of the workload's 249.220 mW (limit 15%, ...)
+   flat_timing: PASS in all four contexts
+   clock_insertion: func/slow latest sink 4.071 ns (u_lane1/u_magnitude.g_word[1].u_cordic.sample_i[17]$_DFF_P_/CLK), limit 5.10 ns
+   clock_insertion: PASS in all four contexts
+   check_floorplan: 0 of 18 checks failed
+   SPARE-CHECK PASS: cte_lane: 290 spares, each with its tie cells, in 3 regions
+   SPARE-CHECK PASS: cte_top: 200 spares, each with its tie cells, in 2 regions
+
+``record`` passed at both levels (20 of 20 and 21 of 21) against the figures that the work
+tree's whole runs wrote. ``make db-sums`` listed 49 databases and views, and each equals the
+work tree's build: the lane from ``1_synth`` ``a8afe25d`` through ``4_cts`` ``60f539f2``,
+``5_route`` ``aae3acfd`` and ``6_final`` ``ac9b5238`` to the ECO's ``f5d0cf4f``, its views
+(``cte_lane_slow.lib`` ``24991566``, ``cte_lane_fast.lib`` ``5e25bcf5``, LEF ``5df51917``),
+and the top from ``1_synth`` ``f8372f78`` through ``3_3_place_gp`` ``4079289b``, ``3_place``
+``c347ac11``, ``4_cts`` ``b3479e39`` and ``6_final`` ``2e6563cf`` to the ECO's database
+``94444d7a``, DEF ``91202c80`` and netlist ``6c06633f``. The one file that differs is the
+work tree's lane ``5_1_grt.odb``, written there at 18:44 UTC on 2026-12-25, after the lane's
+detailed route of 18:21 had read the earlier one, by a run that was not traced; the
+clone's ``5_2_route`` equals the work tree's.
+
+``make handoff`` in that clone then failed: flat timing had written empty electrical reports,
+since with the spares no pin breaks a max fanout limit any more (release 1.0's flat timing
+listed five drivers at a fanout of 9) and OpenSTA writes nothing then, and the hand-off
+check refuses an empty report. ``7fc62d0`` makes flat timing write a line saying that there
+are no violators. The clone was fast-forwarded to ``7fc62d0`` (its other changes since
+``b90fc70`` are records and documents), and ``make flat-timing`` and ``make handoff`` were run
+in it again under the same ``taskset`` and ``env -i``: flat timing passed in all four contexts again,
+with each electrical report reading "max slew, max capacitance, max fanout: no violators",
+and ``make handoff`` (04:36 to 04:40 UTC) ended with ``HANDOFF-CHECK PASS: 47 files``, the
+lane's LEF with ``ANTENNAGATEAREA`` on 316 of 316 inputs and ``ANTENNADIFFAREA`` on 221 of 221
+outputs, the top's on 1,229 of 1,229 inputs and on every output.

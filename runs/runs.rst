@@ -346,3 +346,23 @@ table give the tool's own lines, the diagnosis and what followed.
      - 0
      - 0
      - 664,555
+   * - both
+     - release runs of 1.1 (``release.rst``, Release 1.1)
+     - b90fc70
+     - sign-off
+     - +0.384 (top)
+     - 0
+     - +0.034 (lane), +0.051 (top)
+     - 0
+     - 0
+     - SIGNOFF PASS lane (30) and top (31)
+   * - both
+     - ``make signoff`` from a clean clone at another path, ``nproc`` 8 (``make_signoff.rst``)
+     - b90fc70
+     - sign-off and own checks
+     - +0.384 (top)
+     - 0
+     - +0.034 (lane), +0.051 (top)
+     - 0
+     - 0
+     - SIGNOFF PASS both; every database equal to the work tree's

@@ -28,7 +28,7 @@ across both levels passes in all four contexts. `signoff/pending` is empty. Open
 sign-off: metal and active fill (sign-off notes that density was not checked), two gates of
 the top's logic at antenna ratios of 200.8 and 203.8 in the stricter deck (up to 220 may
 stand), and the idle share, which rose from 3.6% to 5.6% with the spare flops; see Open items
-below. `make signoff` from a clean checkout of b90fc70 at another path is running and not yet recorded; release 1.0 (f0fd13c) passed it. On another machine release 1.0's top parted from this machine's build after
+below. `make signoff` from a clean checkout of b90fc70 at another path, with eight cores visible, passes every step on this machine, `record` and the spare check included, and rebuilds every stage database of the work tree byte for byte; `make handoff` there passes after one fix to the flat timing report (7fc62d0). On another machine release 1.0's top parted from this machine's build after
 global placement and failed sign-off's `record` check alone; the cause was not found
 (`runs/make_signoff.rst`).
 
@@ -40,7 +40,7 @@ See Release 1.1 below.
 
 | target | limit | measured | commit, run | status |
 |---|---|---|---|---|
-| make signoff from a clean checkout | SIGNOFF PASS both levels, every own check | SIGNOFF PASS lane and top, every own check PASS, exit code 0, 3 h 15 min | f0fd13c clean clone (`runs/make_signoff.rst`) | met |
+| make signoff from a clean checkout | SIGNOFF PASS both levels, every own check | SIGNOFF PASS lane and top with `record`, every own check PASS with the spare check, exit code 0, 2 h 43 min at `nproc` 8; every stage database equal to the work tree's (release 1.0: f0fd13c, 3 h 15 min) | b90fc70 clean clone at another path (`runs/make_signoff.rst`, Release 1.1 at another path with eight cores visible) | met |
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, release run: 30 checks passed (die-area goal and record included), second budget set, with spares | lane ECO database with spares, `signoff run signoff/cte_lane.toml --release` at b90fc70 (`runs/release.rst`, Release 1.1); whole run with `--record` before it (`runs/lane_route.rst`) | met |
 | core clock, lane, slow corner with OCV | 10 ns, slack >= 0 | setup +0.049 ns, hold +0.034 ns (release 1.0: +0.064 / +0.042 ns) | same runs | met at the lane |
 | lane budgets | set once more from flat timing, one set for four instances | second set: each port group moved once (`runs/rebudget.rst`, design plan section Port budgets) | 5014210 from flat timing at afe51e7 | done |
@@ -77,8 +77,8 @@ Figures from the builds with spares (`SPARES=1`, the default since b90fc70); the
 | stricter antenna deck | no gate over 220 | lane: none over 200 (release 1.0: 6 polygons over 220, 263.9 at most); top's GDS: none over 220, 4 over 200 (203.8 at most, top logic) | KLayout, edited kit deck (`runs/checks.rst`) | met |
 | top hold margin | no top port or lane register within 20 ps of the limit | top sign-off worst hold +0.051 ns, output hold +0.120 ns; flat timing: lane pins at least +0.169 ns (release 1.0: +0.004 ns at `bin_data[626]`) | top of f8f98df, sign-off and `make flat-timing` | met |
 | release 1.0 rebuilt with the changed scripts | `SPARES=0` gives release 1.0 | lane ECO `9a2f9c21`, top `4_cts` `970df2b6` (again with the tree step of f8f98df), ECO DEF `be3d821f`, netlist `81417b13`: equal to release 1.0 | clean clone of e8cc41d (`runs/cte_top_route.rst`) | met |
-| hand-off LEF antenna values | ANTENNAGATEAREA on every signal input, ANTENNADIFFAREA on every output | lane 316 of 316 inputs, 221 of 221 outputs; top 1,229 of 1,229 and 697 of 697; `HANDOFF-CHECK PASS` | `make handoff` (`runs/handoff.rst`) | met |
-| clean checkout of release 1.1 | `make signoff` at another path and core count, `record` and spare check included | started at 01:52 UTC on 2026-12-26 under `taskset -c 0-7` (`nproc` 8), not finished at this commit | clean clone of b90fc70 (`runs/make_signoff.rst`) | open |
+| hand-off LEF antenna values | ANTENNAGATEAREA on every signal input, ANTENNADIFFAREA on every output | lane 316 of 316 inputs, 221 of 221 outputs; top 1,229 of 1,229 inputs and every output; `HANDOFF-CHECK PASS: 47 files` | `make handoff` in the clean clone of b90fc70 at 7fc62d0 (`runs/make_signoff.rst`) | met |
+| clean checkout of release 1.1 | `make signoff` at another path and core count, `record` and spare check included | exit code 0 in 2 h 43 min under `taskset -c 0-7` (`nproc` 8) and `env -i`: SIGNOFF PASS at both levels with `record`, every own check and the spare check PASS; top ECO database `94444d7a`, DEF `91202c80`, netlist `6c06633f`, equal to the work tree's; `make handoff` there: `HANDOFF-CHECK PASS: 47 files` once flat timing wrote its empty electrical reports as "no violators" (7fc62d0) | clean clone of b90fc70, fast-forwarded to 7fc62d0 for the hand-off (`runs/make_signoff.rst`) | met |
 
 ### Open items
 
@@ -140,14 +140,15 @@ Verilog, KLayout, Python 3 and GNU make, and the IHP SG13G2 kit in `$PDK_ROOT/ih
 | `make db-sums` | md5 of every stage database of both levels and of the lane's views, in `build/db_sums.txt`, to compare two builds stage by stage |
 
 `build/` holds every result and is never committed; `make` rebuilds it from the committed files.
-`make signoff` ran from a clean checkout of f0fd13c, the release's design files (3 h 15 min
-at the default 4 threads, exit code 0, `runs/make_signoff.rst`): SIGNOFF PASS for `cte_lane`
-(29 checks) and `cte_top` (30 checks; `lock` is not applicable outside the work tree), with
-`record` passing at both levels, and four-state reset, scan flush through all 21 chains,
-idle power (3.6%), flat timing in all four contexts, the budget table, clock insertion and
-the floorplan checks all passing. Its lane views and the top's ECO DEF and netlist are byte
-for byte those of the work tree. `make handoff` then built all 47 views from that clean
-build (`runs/handoff.rst`). The lane's sign-off runs beside the top's flow in that target.
+`make signoff` ran from a clean checkout of b90fc70, release 1.1's design files, at another
+path with eight cores visible (2 h 43 min, exit code 0, `runs/make_signoff.rst`): SIGNOFF PASS
+for `cte_lane` (29 checks) and `cte_top` (30 checks; `lock` is not applicable outside the
+work tree), with `record` passing at both levels, and four-state reset, scan flush through
+all 21 chains, idle power (5.6%), flat timing in all four contexts, the budget table, clock
+insertion, the floorplan checks and the spare check all passing. Every stage database
+equals the work tree's. `make handoff` then built all 47 views in that clone, after the
+flat timing report fix of 7fc62d0. Release 1.0's clean run (f0fd13c, 3 h 15 min) is
+recorded in the same file. The lane's sign-off runs beside the top's flow in that target.
 
 ## Layout of the repository
 
