@@ -241,5 +241,6 @@ visible), fast-forwarded to ``7fc62d0``, 04:36 to 04:40 UTC on 2026-12-26:
 The first attempt at ``b90fc70`` failed on the four flat timing electrical reports, which
 were empty because no pin breaks an electrical limit in the build with spares;
 ``7fc62d0`` writes "no violators" into such a report. The top's LEF counts
-``ANTENNADIFFAREA`` on 756 pins, more than its 697 outputs; which pins beyond the outputs
-carry it was not looked into.
+``ANTENNADIFFAREA`` on 756 pins, more than its 697 outputs (771 in the clean clone of
+``e8cc41d``, release 1.0's files); which pins beyond the outputs carry it was not looked
+into.
