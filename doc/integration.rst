@@ -258,9 +258,9 @@ Detector and APB
 
 The detector stream has no ready, so the detector must take a beat in every cycle with
 ``det_valid``. APB is the usual two-phase protocol with ``apb_pready`` and
-``apb_pslverr``. START, STOP and noise-floor reads insert wait states while they cross to
-the core, at most 16 ``pclk`` cycles while the core is out of reset. ``apb_irq`` is a level
-that stays high until STATUS.DONE is cleared or START is written.
+``apb_pslverr``. START, STOP and noise-floor reads that are not refused insert wait states
+while they cross to the core, at most 16 ``pclk`` cycles while the core is out of reset.
+``apb_irq`` is a level that stays high until STATUS.DONE is cleared or START is written.
 
 A run is started by writing FRAMES, ALPHA and IRQ_ENABLE and then CTRL.START, and it ends
 with STATUS.DONE and the interrupt. The noise floor of every range bin is final when DONE

@@ -353,10 +353,11 @@ Sustained rate
 A cube is written in 512 cycles while the previous cube is read in 512 cycles. A half
 becomes writable again in the cycle after the last read address of its cube is launched.
 With ``rfft_valid`` and ``col_ready`` held at 1, a cube therefore takes exactly 512 cycles,
-and ``rfft_ready`` and ``col_valid`` stay at 1 in every cycle from the first row of the
-second cube until the last column of the run. The testbench runs eight cubes back to back
-and reports ``FIGURE cube_cycles``, the mean interval between the first column beats of
-consecutive cubes over cubes 1 to 7. It must be 512.
+``rfft_ready`` stays at 1 in every cycle from the run's first row to its last row, and
+``col_valid`` stays at 1 in every cycle from the run's first column beat to its last. The
+testbench runs eight cubes back to back and reports ``FIGURE cube_cycles``, the mean
+interval between the first column beats of consecutive cubes over cubes 1 to 7. It must be
+512.
 
 When ``col_ready`` is held low, the column stage fills, the lanes stop reading, and once no
 half is writable ``rfft_ready`` falls. No beat is lost or repeated.
@@ -383,7 +384,7 @@ Magnitudes
 ~~~~~~~~~~
 
 Each lane takes the magnitude of every bin word with a vectoring CORDIC of N stages
-(N = ``CORDIC_ITERATIONS``, 8 to 14, 12 by default). The result is bit-true as follows,
+(N = ``CORDIC_ITERATIONS``, 8 to 14, 8 by default). The result is bit-true as follows,
 where ``>>>`` is an arithmetic shift that rounds towards minus infinity.
 
 * ``x0 = |I|`` with I sign-extended first. The value fits in 20 bits unsigned
@@ -396,7 +397,7 @@ where ``>>>`` is an arithmetic shift that rounds towards minus infinity.
 
 The internal x and y are at least 23 bits signed. Over the whole input range ``x_N`` stays
 below 1.23 million, well inside 21 bits. For example, I = 3 and Q = 4 give a magnitude of 9
-at N = 12.
+at every N from 8 to 14.
 
 A lane sends one magnitude beat (``mag_valid``, ``mag_data``) for every bin beat that it is
 given, in the same order, after a fixed number of cycles. That latency is the same in every
@@ -627,9 +628,11 @@ unmapped address, or a write to an unmapped address or to NF, ends with ``apb_ps
 read data 0 and has no effect.
 
 Accesses to STATUS, FRAMES, ALPHA, IRQ_ENABLE and CTRL reads, and CTRL writes that neither
-start nor stop a run, complete without wait states. START, STOP and NF reads cross to the
-``clk`` side and wait for it. While the core is out of reset, each of them completes within
-16 ``pclk`` cycles of the start of its access phase.
+start nor stop a run, complete without wait states. Unmapped accesses, NF writes, and a
+START, STOP or NF read that is refused when it is decided also complete without wait
+states. Every other START, STOP or NF read crosses to the ``clk`` side and waits for it.
+While the core is out of reset, each of them completes within 16 ``pclk`` cycles of the
+start of its access phase.
 
 Bus protocol
 ~~~~~~~~~~~~
@@ -748,7 +751,7 @@ Register accesses
      - OKAY, DONE clears if bit 1 is 1, other bits are ignored
    * - NF[r] read
      - waits for the core to copy ``nf[r]``, then OKAY with that value
-   * - any START, STOP or NF read while CORE_RESET is seen
+   * - any START, STOP or NF read while CORE_RESET is seen, whatever BUSY is
      - ``apb_pslverr``, read data 0, no effect
 
 Runs and status
@@ -849,6 +852,9 @@ BUSY is a ``pclk`` flag with the following rules.
 If a STATUS write clears DONE in the cycle of the done event, the done event wins and DONE
 reads 1.
 
+A STATUS read shows BUSY and DONE as they are after its deciding edge, so a done event at
+that edge shows in it. CORE_RESET and every decision use the state before that edge.
+
 These rules give the following sequence. STATUS read in the transfer right after a START
 transfer returns BUSY 1 and DONE 0, also for a run of zero cubes, because the done event
 cannot reach ``pclk`` earlier than the third ``pclk`` edge after START ends. Between one
@@ -902,7 +908,7 @@ must accept each of them.
      - Dropped.
    * - column beat sent and bin beat passed in one cycle
      - The outstanding counter is unchanged.
-   * - START, STOP or NF read while CORE_RESET is seen
+   * - START, STOP or NF read while CORE_RESET is seen, whatever BUSY is
      - ``apb_pslverr``, read data 0, no effect. If the acknowledge and CORE_RESET are seen
        in the same cycle, the error wins.
    * - START or STOP interrupted by ``presetn``
